@@ -70,7 +70,7 @@ port ``P`` and antenna ``a`` is
 ``h = round(S / 16)``, separately for the real and imaginary part,
 
 where ``round`` rounds to nearest with ties away from zero. ``|S|`` is at
-most 12 * 1023 so ``h`` fits 11 bits without saturation. Each estimate is
+most 12 * 1024 so ``h`` fits 11 bits without saturation. Each estimate is
 an 11-bit two's complement I and Q.
 
 Estimate banks

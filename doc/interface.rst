@@ -66,8 +66,11 @@ active table. It is searched only when all of the following hold:
 * the stream has exactly ``56 * pair_count`` beats.
 
 Beats beyond ``56 * pair_count`` are not written to the tone banks. A
-stream that is not searched gives a done record with its error flags and
-beat count, and no hit.
+stream that is not searched gives a done record with its error flag and
+beat count, and no hit. Exactly one error flag is set, the first that
+applies in this order: carrier error, table error, length error.
+Candidates skipped for ``SYNC_PAIRS`` are not decoded and are not counted
+as decodes.
 
 Result records
 --------------
@@ -120,7 +123,8 @@ data[63:28]    zero
 Configuration
 -------------
 
-Registers are 32 bits wide. Reserved bits read as zero and ignore writes.
+Registers are 32 bits wide. Reserved bits read as zero and ignore writes,
+and a write to a read-only register is ignored without an error.
 An access to an address that no register occupies completes with
 ``apb_pslverr``. Every access completes with ``apb_pslverr`` while the
 ``clk`` domain is in reset.
@@ -134,7 +138,9 @@ offset  name        type  fields
 0x004   COMMIT      RW    write: bit ``c`` (4:0) requests a commit of
                           carrier ``c``; read: commits pending (4:0)
 0x008   STATUS      RW1C  4:0 commit refused (sticky, write 1 to clear),
-                          8 search running (read only)
+                          8 search running (read only), high from the end of a
+                          searchable stream until its last decode has left
+                          the gather
 0x00C   STALLS      RW    gather stall cycles, saturating; a write clears
 0x010   DECODES     RW    decodes run, wrapping; a write clears
 0x014   HITS        RW    hits posted, wrapping; a write clears
@@ -194,12 +200,13 @@ A table is illegal when any of these holds:
   ``crs_ports`` 3 or ``crs_shift`` above 5;
 * ``size_count`` is 0, or a used payload size is below 8 or above 56;
 * an enabled set does not have 2, 4 or 8 of the first ``pair_count``
-  pairs, or its pairs are not in strictly ascending PRB order, or a PRB
-  number is above 109, or no set is enabled;
+  pairs, or its pairs are not in strictly ascending PRB order, or no set
+  is enabled;
 * an enabled set has ``M_L`` above 8, or ``M_L`` above 0 at a level
   ``L`` above its ECCE count;
-* an identity is above 503, ``n_rnti`` is 0, a CSI-RS period code is
-  above 4, or an offset is not below its period.
+* an enabled set has an identity above 503 or a PRB number above 109,
+  ``n_rnti`` is 0, or either CSI-RS period code is above 4 or its offset
+  is not below its period (checked even when the mask is zero).
 
 Resets
 ------

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/epdcch_bd.toml
+PLACED_ODB = build/flow/results/asap7/epdcch_bd/base/3_place.odb
+
+include Makefile.flow
+
+.PHONY: help model cases cases_check bench mutants early ci signoff
+
+help:
+	@echo "model        reference model self-test"
+	@echo "cases        regenerate the bench cases in tests/cases"
+	@echo "bench        signoff's design and bench checks on the RTL"
+	@echo "synth floorplan place   implementation stages"
+	@echo "early        signoff's early checks on the placed database"
+	@echo "ci           everything that continuous integration runs"
+	@echo "signoff      the whole flow and a full signoff run"
+
+model:
+	$(PYTHON) model/selftest.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# the committed cases must be what the generator writes
+cases_check:
+	rm -rf build/cases_check
+	$(PYTHON) model/gen_cases.py --out build/cases_check
+	diff -r tests/cases build/cases_check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+ci: model cases_check mutants place early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+and the cases below were found. Each row gives the failing case, its
+severity, the fix that the specification now carries and the bench run or
+implementation run that covers it. Bench runs are named by their
+plusargs. A run that does not pass yet is listed in ``tb/pending`` or
+``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - high
+     - CSI-RS elements were not skipped. With two-port configuration 0
+       (subcarrier 9 of symbols 5 and 6) a localized level-4 candidate
+       shifts by one element from its 37th data element on, and no
+       candidate passes its CRC in CSI-RS subframes.
+     - Non-zero-power and zero-power CSI-RS masks per carrier, skipped in
+       the subframes where they are present. Pairs with PBCH or
+       synchronization signals are not monitored in subframes 0 and 5.
+     - ``test=csirs``, ``test=search``
+   * - DR2
+     - medium
+     - The gather could not deliver two elements a cycle: a localized
+       level-4 candidate needs two words of one bank for subcarriers 2
+       and 3, and a distributed one conflicts in both bank kinds, so a
+       candidate took 68 to 96 cycles instead of 54 to 72.
+     - A read-ahead word queue per tone bank, one read per bank and
+       cycle, each word serving all of its elements; the candidate's
+       estimates are loaded into a register cache during the previous
+       Viterbi pass; the scrambling sequence advances two bits per
+       element.
+     - ``test=workload`` (``FIGURE candidate_cycles``) and the STALLS
+       register read in that run
+   * - DR3
+     - medium
+     - The pilot index ``3*l'*110 + 3*n_prb + m'`` and the per-set
+       ``c_init`` cannot come from one generator running forward in
+       stream order, and the cover reversal needs the parity of
+       ``n_prb``, which nothing carried.
+     - Each stream pair's set and PRB number are configured. The
+       estimator positions the set's sequence for each pair.
+     - ``test=pilots``
+   * - DR4
+     - high
+     - One parameter copy served two carriers in flight. The last decode
+       of carrier N runs about 400 cycles after its last gather, while
+       carrier N+1 streams in, and its hits were checked with N+1's RNTIs
+       and tagged as N+1.
+     - Every decode job carries its own tag, payload size and RNTIs to
+       the result port.
+     - ``test=backtoback``
+   * - DR5
+     - high
+     - A stream that disagreed with the configuration hung the block or
+       overwrote tones (a missing pair never released the banks, a 17th
+       pair wrapped onto pair 0, carriers 5 to 7 selected no table).
+     - Every beat up to ``tone_last`` is taken, only beats within the
+       configured pairs are written, and a mismatched stream is not
+       searched and reports its errors and beat count in its done
+       record.
+     - ``test=badstreams``, ``test=resets``
+   * - DR6
+     - high
+     - A synchronous reset never reached flops behind a closed clock
+       gate, so a result FIFO count kept its value through reset and
+       ``res_valid`` showed a record from before it.
+     - Every clock-gate enable is forced on while its domain is in reset,
+       and the minimum reset length counts the gate's latch.
+     - ``test=resets`` and the four-state simulation after reset
+   * - DR7
+     - medium
+     - A stream starting between two APB writes of a table update used a
+       half-written table, and the search-space formula divided by zero.
+     - Shadow tables with a checked commit that takes effect at the
+       carrier's next stream start. An illegal table is refused.
+     - ``test=commit``
+   * - DR8
+     - high
+     - The reset plan let ports take transfers in reset: ASAP7 scan flops
+       have no reset pin, and ``tone_ready`` stayed high one edge into
+       reset while ``tone_in`` dropped the beat.
+     - Both reset edges are synchronized, and the port handshakes are
+       gated by the same registered reset that resets the logic behind
+       them (see DR15).
+     - ``test=resets``; sign-off timing of the port paths
+   * - DR9
+     - high
+     - One lane was allowed by the sizing rule but cannot reach 288
+       cycles a decode: the lane-independent part is 216 cycles and one
+       lane needs 132 to 144 cycles for a level-4 candidate. The rule
+       also compared a synthesized count with a placed target.
+     - LANES is 2 or 3, chosen from the first synthesis with allowance for
+       scan, the clock tree, hold buffers and repair.
+     - Run record of the first synthesis (``runs/``)
+   * - DR10
+     - medium
+     - Shift-mode hold behind clock gates was not repaired: with
+       ``scan_en`` held at 1 the timer passes no edge through the ICG,
+       so the flow leaves gated registers untimed in shift mode.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+       The sign-off constraints of each mode set them by case analysis.
+     - Sign-off timing in ``shift``, hold at the fast corner
+   * - DR11
+     - high
+     - CSI-RS with a period above 10 ms could not be located, because the
+       block saw only the subframe number. With a 20 ms period and offset
+       1 the CSI-RS is present in subframe 1 of even frames only.
+     - ``tone_frame`` (system frame number modulo 8) is added to the tone
+       port, and presence follows from frame, subframe, period and
+       offset.
+     - ``test=csirs`` (a stream in which the period makes the mask
+       absent)
+   * - DR12
+     - high
+     - The pilot sequence was positioned once per pair, but every pilot
+       symbol starts 660 sequence bits further on. A sequence running on
+       from one jump gives ``r(33..35)`` for the second symbol of PRB 10
+       instead of ``r(360..362)``.
+     - The specification gives the full index ``330*l' + 3*n_prb + m'``,
+       and the estimator positions the sequence for each pilot symbol.
+     - ``test=pilots``
+   * - DR13
+     - medium
+     - Shadow writes after an accepted commit and before the stream start
+       changed the table that the commit would copy, so a search could
+       use a table that was never checked.
+     - While a commit is pending, writes to that carrier's shadow table
+       complete with ``apb_pslverr`` and change nothing, and COMMIT shows
+       the pending state.
+     - ``test=commit``
+   * - DR14
+     - high
+     - Checking for one free result FIFO entry before traceback did not
+       leave room for the decode's hit and its stream's done record, or
+       for a short stream's error record arriving in between, so a hit
+       or a done record could be lost under back-pressure.
+     - Before traceback, room is reserved for the decode's hit and, for
+       the last decode of a stream, its done record. Done records of
+       unsearched streams join the same queue in stream order.
+     - ``test=backpressure``, ``test=badstreams``
+   * - DR15
+     - high
+     - An asynchronous reset assertion dropped ``res_valid`` and
+       ``tone_ready`` and changed clock-gate enables between clock edges,
+       inside the receivers' setup windows.
+     - Both edges of each reset pass a two-flop synchronizer, and the
+       logic, the port gating and the gate enables all take the
+       registered reset. The minimum reset length includes its latency.
+     - ``test=resets``

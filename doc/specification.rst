@@ -1,0 +1,268 @@
+EPDCCH blind decoder
+====================
+
+``epdcch_bd`` decodes the LTE enhanced physical downlink control channel
+of one carrier at a time and serves up to five aggregated carriers in
+turn. After each subframe the modem's symbol buffer streams one carrier's
+EPDCCH PRB pairs into the block. The block estimates the channel from the
+demodulation pilots and then tries every candidate of the carrier's search
+space: it gathers the candidate's tones, combines the two receive
+antennas, demaps and descrambles soft bits, undoes the rate matching, runs
+a tail-biting Viterbi decoder and checks the CRC against the configured
+RNTIs. Hits leave on the result port. The block is one flat macro on
+ASAP7, clocked at 983.04 MHz, 32 times the 30.72 MHz sample rate.
+
+Normal cyclic prefix and normal subframes are supported. A carrier has up
+to two EPDCCH sets, localized or distributed, of 2, 4 or 8 PRB pairs, and
+aggregation levels 1 to 32. The numbers that the block computes are
+defined in the decoding algorithm chapter, and what is seen at the ports
+and registers in the interface chapter.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - module
+     - function
+   * - ``tone_in``
+     - Registered valid/ready slice at the west pins. Takes every beat up
+       to ``tone_last`` and writes the beats of the configured pairs to
+       the tone banks.
+   * - ``pilot_est``
+     - Reads each pair's 16 pilot beats back from its tone bank while the
+       next pair streams in, strips the pilot scrambling, despreads the
+       covers of ports 107 to 110 and writes the estimates.
+   * - ``gather``
+     - Computes each set's search-space start, steps through the search
+       space, maps each candidate's ECCEs to elements, reads the tone
+       banks ahead of need and issues two elements a cycle with their
+       estimates and scrambling bits. Contains ``lane`` and ``gold_seq``.
+   * - ``lane`` (two)
+     - Maximum-ratio combining of both antennas, soft bits and
+       descrambling.
+   * - ``gold_seq``
+     - Per-set scrambling sequence after the 1600-bit advance, restarted
+       for every candidate.
+   * - ``decoder``
+     - Contains ``softbit_rf`` (216 entries of 6 bits with four
+       accumulate and three read ports), ``ratematch``, ``viterbi`` (64
+       add-compare-select units), ``traceback``, ``crc_check``,
+       ``result_out`` and the two survivor banks.
+   * - ``apb_bridge``, ``config_regs``
+     - APB3 slave on ``pclk``, request and acknowledge into the ``clk``
+       domain, configuration tables with commit, status and counters.
+   * - ``reset_sync``, ``sync_bit``, ``clock_gate``
+     - Reset synchronizers, two-flop synchronizers and the wrapper of the
+       ICG cell.
+   * - ``sram_256x128``, ``sram_32x46``, ``sram_128x64``
+     - Wrappers of the kit's macros, each with its read data registered
+       at the macro's pins.
+
+Every decode job carries its own tag, payload size and RNTIs through the
+decoder, because the next carrier streams in while the last decode of the
+previous carrier is still in the decoder.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - content
+   * - ``u_tone_bank[0..3]``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - One 120-bit beat a word, stream pairs interleaved over the banks
+       (pair ``p`` in bank ``p mod 4``), 224 words used.
+   * - ``u_est_bank[0..1]``
+     - ``fakeram_32x46``
+     - 32 x 46
+     - Bank 0 ports 107 and 108, bank 1 ports 109 and 110, one word per
+       pair and port with both antennas.
+   * - ``u_decoder.u_surv_bank[0..1]``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - Decisions of one decode. The Viterbi pass writes one bank while
+       traceback reads the other.
+
+Every macro is single-ported, has a clock-to-output of 218 ps and only a
+typical timing view, so its read data is registered at the macro's pins
+and any timing through a macro is an estimate. The kit ships only an empty
+stub for ``fakeram7_128x64``, so the project supplies its simulation model
+(``views/fakeram7_128x64.sv``).
+
+Decode schedule and throughput
+------------------------------
+
+A carrier streams at most 16 pairs of 56 beats, 896 beats in all. The
+search starts when the last pair's estimates are written. One decode at
+aggregation level 4 with ``K`` = 72 (56 payload bits and the CRC) takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - register file clear and gather start
+     - at most 4
+   * - gather, combining and accumulation of up to 288 soft bits, 4 a
+       cycle
+     - 72
+   * - lane and accumulate pipeline drain
+     - at most 12
+   * - Viterbi: pre-roll 64, decoded 72, traceback training 56
+     - 192
+   * - best end state and hand-over to traceback
+     - at most 8
+   * - total
+     - at most 288
+
+The register file is single, so accumulation and the Viterbi pass of one
+decode do not overlap. Traceback and CRC of a decode (128 steps and 72
+CRC bits) run during the next decode on the other survivor bank. A
+carrier of 48 decodes (16 candidates at three payload sizes) then takes
+about 896 + 48 * 288 = 14,720 cycles, and five carriers about 73,600
+cycles (74.9 us), against the modem's budget of 98,304 cycles (100 us).
+Gather stalls come on top and are counted in the STALLS register.
+
+One lane would need 132 to 144 cycles to issue a level-4 candidate's
+elements, which with the 216 cycles that do not depend on the lane count
+exceeds 288, so the block has two lanes (``LANES`` = 2) and four
+accumulate ports.
+
+The path-metric window is derived in the decoding algorithm chapter: with
+branch metrics clamped at 73, two compared metrics differ by at most 511,
+so 10-bit modulo metrics compare exactly.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - use
+   * - ``clk``
+     - 983.04 MHz (1017.25 ps)
+     - everything but the APB slave
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - the APB slave and its half of the bridge
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each passes a two-flop synchronizer on both edges (``reset_sync``), and
+every other flop takes the registered reset synchronously, because ASAP7
+scan flops have no reset pin. The registered reset also gates
+``tone_ready`` and ``res_valid`` and forces every clock-gate enable on, so
+no port takes a transfer while the logic behind it is in reset and gated
+registers see the reset. The clocks must run while a reset is asserted.
+The minimum lengths and what each reset clears are given in the interface
+chapter.
+
+The only crossings are the two reset synchronizers and the APB bridge,
+whose request and acknowledge pass ``sync_bit`` synchronizers while the
+request and response words are held stable in flops of the sending side.
+In the constraints they carry ``set_max_delay -ignore_clock_latency`` of
+one core period with ``set_false_path -hold``.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 100 MHz. Every flop is on a
+scan chain except the four reset synchronizer flops, which ``test_mode``
+bypasses. Eight chains run on ``clk`` and one on ``pclk``, so no chain
+crosses a clock domain. The ICG cells take ``scan_en`` as their test
+enable.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside
+     - inside
+   * - tone stream
+     - ``clk``
+     - 660 ps in and out
+     - 357 ps, so the first register sits at the pins and ``tone_ready``
+       leaves a flop through one AND gate
+   * - result
+     - ``clk``
+     - 460 ps
+     - 557 ps, registered in and out
+   * - APB
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - every port in ``shift``
+     - shift clocks
+     - 4 ns
+     - 6 ns
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is signed off
+at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and fast
+corners, with 5% on-chip variation on cells and nets and 10% on the
+macros, which have only a typical view. Port delays count from the mean
+clock arrival at the registers. Inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs load 4 fF.
+
+The two single-cycle loops bound the clock: the read-add-write of one
+register-file entry, and one add-compare-select step (10-bit add, modulo
+compare and select across the 64-state butterfly). Neither carries a
+multicycle or false-path exception.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized from the first
+synthesis so that the standard cells and the macros fill 46% of the core.
+The macros take 6,476 um2 (four tone banks of 16.72 x 84 um, two estimate
+banks of 6.08 x 11.2 um and two survivor banks of 16.72 x 21.6 um). The
+data flow runs west to east and the floorplan follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - west edge
+     - tone pins and ``tone_in``
+   * - south edge, west half
+     - tone banks in two facing pairs (banks 0 and 2 mirrored with pins
+       east, banks 1 and 3 unmirrored with pins west), each pair sharing a
+       channel for its bank registers
+   * - north of the tone banks
+     - ``pilot_est`` and ``gather``
+   * - south edge, east of the tone banks
+     - estimate banks
+   * - centre
+     - lanes, ``gold_seq``, ``softbit_rf`` and ``ratematch``
+   * - east of centre
+     - the add-compare-select array
+   * - south edge, east
+     - survivor banks, pins facing the array and ``traceback``
+   * - east edge
+     - ``crc_check`` and ``result_out`` in the south half, the APB bridge
+       and ``config_regs`` in the north half
+
+Macros are placed R0 or MY only, because their M4 pins run horizontally,
+and standard cells keep 2 um from every macro. The scripts find macros and
+regions by query, never by coordinates typed per instance.
+
+The power grid has M1 and M2 rails, M5 straps that also cross the macros'
+M4 supply stripes, M6 and M7 straps, and M8 and M9 straps on which the
+block's VDD and VSS pins lie. The chip's M8/M9 mesh lands on these pins.
+The static drop limit is 2% of the supply on each rail, with 3 mW for
+each tone bank, 1.5 mW for each survivor bank and 0.8 mW for each estimate
+bank added to the workload's power. Signal routing uses M1 to M7.
+
+LVT is the primary threshold (flops and clock tree). RVT and SLVT are
+loaded, with SLVT at most 28% of the cells.
