@@ -52,10 +52,11 @@ Tone stream
 A stream starts with the first beat taken after reset or after the beat
 that carried ``tone_last``, and ends with the beat that carries
 ``tone_last``. Every beat offered in a stream is taken, whatever its
-length. ``tone_ready`` is low while the previous stream's pairs are being
-estimated and searched, and rises once the last gather of that search has
-read the tone banks, which can be while its last decode is still in the
-decoder.
+length. ``tone_ready`` is low from the cycle after the beat that carries
+``tone_last``, so no beat of the next stream is taken while the previous
+stream's pairs are being estimated and searched. It rises again once the
+last gather of that search has read the tone banks, which can be while
+its last decode is still in the decoder.
 
 At the first beat, a pending commit of the stream's carrier takes effect
 (see Configuration). The stream is then checked against the carrier's
@@ -225,9 +226,9 @@ clears            every ``clk`` register:       the APB slave and its half
                   search, decoder, result
                   FIFO, configuration and
                   counters
-ports             ``tone_ready`` and            ``apb_pready`` low
-                  ``res_valid`` low from the
-                  second ``clk`` edge after
+ports             ``tone_ready`` and            ``apb_pready`` low from
+                  ``res_valid`` low from the    the second ``pclk`` edge
+                  second ``clk`` edge after     after ``presetn`` falls
                   ``rst_n`` falls
 keeps             the APB slave                 configuration and every
                                                 ``clk`` register

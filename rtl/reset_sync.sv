@@ -1,0 +1,20 @@
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // assertion and release both pass the two stages
+  always_ff @(posedge clk) begin
+    first_stage <= ~reset_n;
+    second_stage <= first_stage;
+  end
+
+  // scan test drives the reset straight from the pin
+  assign reset = test_mode ? ~reset_n : second_stage;
+
+endmodule

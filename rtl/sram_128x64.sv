@@ -1,0 +1,26 @@
+module sram_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic [63:0] macro_read;
+
+  fakeram7_128x64 u_macro (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (macro_read)
+  );
+
+  // macro output is registered before any logic
+  always_ff @(posedge clk) begin
+    read_data <= macro_read;
+  end
+
+endmodule
