@@ -88,6 +88,14 @@ module apb_bridge (
 
   assign blocked = clk_reset_seen || reset_hold != 2'd0;
 
+  // response flops are gated by the registered reset, so pready falls on
+  // the same edge that resets the slave
+  logic ready;
+  logic error;
+
+  assign apb_pready = ready && !preset;
+  assign apb_pslverr = error && !preset;
+
   // a transfer is open from its setup phase until pready is seen
   logic open;
   logic start;
@@ -102,11 +110,11 @@ module apb_bridge (
     if (preset) begin
       state <= RELEASE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      ready <= 1'b0;
+      error <= 1'b0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      ready <= 1'b0;
+      error <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -114,21 +122,21 @@ module apb_bridge (
             request <= 1'b1;
             state <= REQUEST;
           end else if (open) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
+            ready <= 1'b1;
+            error <= 1'b1;
           end
         end
 
         REQUEST: begin
           if (blocked) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
+            ready <= 1'b1;
+            error <= 1'b1;
             state <= RELEASE;
           end else if (acknowledge_seen) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
-            apb_pslverr <= response_error;
+            ready <= 1'b1;
+            error <= response_error;
             state <= RELEASE;
           end
         end
