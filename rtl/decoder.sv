@@ -1,0 +1,409 @@
+module decoder
+  import epdcch_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     job_valid,
+  output logic                     job_ready,
+  input  logic                     job_done_only,
+  input  logic                     job_final,
+  input  logic [6:0]               job_k,
+  input  logic [15:0]              job_tag,
+  input  logic [1:0]               job_size_index,
+  input  logic [3:0]               job_rnti_enable,
+  input  logic [63:0]              job_rnti,
+  input  logic [15:0]              job_done_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [27:0]              job_done_status,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES-1:0]         acc_valid,
+  input  logic [2*LANES-1:0][4:0]  acc_soft,
+  input  logic                     acc_last,
+  output logic                     res_valid,
+  input  logic                     res_ready,
+  output logic [63:0]              res_data,
+  output logic [15:0]              res_tag,
+  output logic                     decode_pulse,
+  output logic                     hit_pulse
+);
+
+  typedef struct packed {
+    logic        final_job;
+    logic [6:0]  k;
+    logic [15:0] tag;
+    logic [1:0]  size_index;
+    logic [3:0]  rnti_enable;
+    logic [63:0] rnti;
+    logic [15:0] done_tag;
+    logic [2:0]  errors;
+    logic [9:0]  beats;
+  } job_context_t;
+
+  job_context_t job_context;
+  job_context_t accumulate_context_q;
+  job_context_t viterbi_context_q;
+  job_context_t traceback_context_q;
+
+  assign job_context = '{
+    final_job:   job_final,
+    k:           job_k,
+    tag:         job_tag,
+    size_index:  job_size_index,
+    rnti_enable: job_rnti_enable,
+    rnti:        job_rnti,
+    done_tag:    job_done_tag,
+    errors:      job_done_status[27:25],
+    beats:       job_done_status[9:0]
+  };
+
+  // stage occupancy
+  logic job_take;
+  logic decode_take;
+  logic pass_start;
+  logic accumulate_full_q;
+  logic accumulate_complete_q;
+  logic accumulate_done_only_q;
+  logic viterbi_full_q;
+
+  assign job_take = job_valid && job_ready;
+  assign decode_take = job_take && !job_done_only;
+
+  // rate matching and register file
+  logic                     read_valid;
+  logic                     read_last;
+  logic [6:0]               read_column;
+  logic [2:0][5:0]          read_data;
+  logic [1:0]               read_valid_q;
+  logic [2*LANES-1:0]       acc_enable;
+  logic [2*LANES-1:0][1:0]  acc_row;
+  logic [2*LANES-1:0][6:0]  acc_column;
+  logic                     matcher_busy;
+
+  ratematch u_ratematch (
+    .clk         (clk),
+    .reset       (reset),
+    .start       (decode_take),
+    .k           (job_k),
+    .acc_valid   (acc_valid),
+    .acc_enable  (acc_enable),
+    .acc_row     (acc_row),
+    .acc_column  (acc_column),
+    .run_start   (pass_start && !accumulate_done_only_q),
+    .read_valid  (read_valid),
+    .read_last   (read_last),
+    .read_column (read_column),
+    .busy        (matcher_busy)
+  );
+
+  softbit_rf u_softbit_rf (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .clear       (decode_take),
+    .acc_enable  (acc_enable),
+    .acc_row     (acc_row),
+    .acc_column  (acc_column),
+    .acc_soft    (acc_soft),
+    .read_enable (read_valid),
+    .read_column (read_column),
+    .read_data   (read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid_q <= '0;
+    end else begin
+      read_valid_q <= {read_valid_q[0], read_valid};
+    end
+  end
+
+  // accumulate stage
+
+  assign pass_start = accumulate_full_q && accumulate_complete_q && !viterbi_full_q;
+
+  // job contexts are written once a decode, so they sit behind clock gates
+  logic accumulate_clk;
+  logic viterbi_clk;
+  logic traceback_clk;
+
+  clock_gate u_accumulate_gate (
+    .clk      (clk),
+    .enable   (job_take || reset),
+    .scan_en  (scan_en),
+    .gated_clk(accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulate_context_q <= job_context;
+    accumulate_done_only_q <= job_done_only;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accumulate_full_q <= 1'b0;
+      accumulate_complete_q <= 1'b0;
+    end else if (job_take) begin
+      accumulate_full_q <= 1'b1;
+      accumulate_complete_q <= job_done_only;
+    end else if (pass_start) begin
+      accumulate_full_q <= 1'b0;
+      accumulate_complete_q <= 1'b0;
+    end else if (acc_valid[0] && acc_last) begin
+      accumulate_complete_q <= 1'b1;
+    end
+  end
+
+  // The register file is free for the next job once the last Viterbi read
+  // has been issued, which is before the pass ends.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_ready <= 1'b0;
+    end else begin
+      job_ready <= !job_take
+                && !(accumulate_full_q && !pass_start)
+                && !(matcher_busy && !read_last);
+    end
+  end
+
+  // Viterbi stage
+  logic        viterbi_done;
+  logic [5:0]  viterbi_best;
+  logic        viterbi_finished_q;
+  logic [5:0]  viterbi_best_q;
+  logic        viterbi_bank_q;
+  logic        viterbi_done_only_q;
+  logic        next_bank_q;
+  logic        survivor_write;
+  logic [6:0]  survivor_address;
+  logic [63:0] survivor_data;
+  logic        handoff;
+  logic        traceback_idle;
+  logic [2:0]  room;
+  logic [1:0]  room_needed;
+
+  viterbi u_viterbi (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .start           (pass_start && !accumulate_done_only_q),
+    .k               (accumulate_context_q.k),
+    .entry_valid     (read_valid_q[1]),
+    .entries         (read_data),
+    .survivor_write  (survivor_write),
+    .survivor_address(survivor_address),
+    .survivor_data   (survivor_data),
+    .done            (viterbi_done),
+    .best_state      (viterbi_best)
+  );
+
+  // A decode goes to traceback only when the result FIFO can take its hit
+  // and, for the last decode of a stream, the done record.
+  assign room_needed = !viterbi_done_only_q && viterbi_context_q.final_job ? 2'd2 : 2'd1;
+  assign handoff = viterbi_full_q && viterbi_finished_q && traceback_idle && room >= {1'b0, room_needed};
+
+  clock_gate u_viterbi_gate (
+    .clk      (clk),
+    .enable   (pass_start || reset),
+    .scan_en  (scan_en),
+    .gated_clk(viterbi_clk)
+  );
+
+  always_ff @(posedge viterbi_clk) begin
+    viterbi_context_q <= accumulate_context_q;
+    viterbi_done_only_q <= accumulate_done_only_q;
+    viterbi_bank_q <= next_bank_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (viterbi_done) begin
+      viterbi_best_q <= viterbi_best;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      viterbi_full_q <= 1'b0;
+      viterbi_finished_q <= 1'b0;
+      next_bank_q <= 1'b0;
+    end else if (pass_start) begin
+      viterbi_full_q <= 1'b1;
+      viterbi_finished_q <= accumulate_done_only_q;
+      if (!accumulate_done_only_q) begin
+        next_bank_q <= !next_bank_q;
+      end
+    end else if (handoff) begin
+      viterbi_full_q <= 1'b0;
+      viterbi_finished_q <= 1'b0;
+    end else if (viterbi_done) begin
+      viterbi_finished_q <= 1'b1;
+    end
+  end
+
+  // traceback stage
+  typedef enum logic [1:0] {
+    TRACE_IDLE,
+    TRACE_DECODE,
+    TRACE_DONE
+  } trace_state_t;
+
+  trace_state_t trace_state_q;
+  logic         traceback_bank_q;
+  logic         trace_start_q;
+  logic         trace_read;
+  logic [6:0]   trace_address;
+  logic [63:0]  trace_data;
+  logic         trace_bit_valid;
+  logic         trace_bit;
+  logic         result_valid;
+  logic         hit;
+  logic [1:0]   rnti_index;
+  logic [55:0]  payload;
+
+  assign traceback_idle = trace_state_q == TRACE_IDLE;
+
+  traceback u_traceback (
+    .clk         (clk),
+    .reset       (reset),
+    .start       (trace_start_q),
+    .k           (traceback_context_q.k),
+    .best_state  (viterbi_best_q),
+    .read_enable (trace_read),
+    .read_address(trace_address),
+    .read_data   (trace_data),
+    .bit_valid   (trace_bit_valid),
+    .bit_value   (trace_bit)
+  );
+
+  crc_check u_crc_check (
+    .clk         (clk),
+    .reset       (reset),
+    .start       (trace_start_q),
+    .k           (traceback_context_q.k),
+    .rnti_enable (traceback_context_q.rnti_enable),
+    .rnti        (traceback_context_q.rnti),
+    .bit_valid   (trace_bit_valid),
+    .bit_value   (trace_bit),
+    .result_valid(result_valid),
+    .hit         (hit),
+    .rnti_index  (rnti_index),
+    .payload     (payload)
+  );
+
+  clock_gate u_traceback_gate (
+    .clk      (clk),
+    .enable   (handoff || reset),
+    .scan_en  (scan_en),
+    .gated_clk(traceback_clk)
+  );
+
+  always_ff @(posedge traceback_clk) begin
+    traceback_context_q <= viterbi_context_q;
+    traceback_bank_q <= viterbi_bank_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      trace_start_q <= 1'b0;
+      trace_state_q <= TRACE_IDLE;
+    end else begin
+      trace_start_q <= handoff && !viterbi_done_only_q;
+      case (trace_state_q)
+        TRACE_IDLE: begin
+          if (handoff) begin
+            trace_state_q <= viterbi_done_only_q ? TRACE_DONE : TRACE_DECODE;
+          end
+        end
+        TRACE_DECODE: begin
+          if (result_valid) begin
+            trace_state_q <= traceback_context_q.final_job ? TRACE_DONE : TRACE_IDLE;
+          end
+        end
+        default: begin
+          trace_state_q <= TRACE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // survivor banks
+  logic [1:0]        bank_enable;
+  logic [1:0]        bank_write;
+  logic [1:0][6:0]   bank_address;
+  logic [1:0][63:0]  bank_read_data;
+
+  for (genvar b = 0; b < 2; b++) begin : u_surv_bank
+    assign bank_write[b] = survivor_write && viterbi_bank_q == 1'(b);
+    assign bank_enable[b] = bank_write[b] || (trace_read && traceback_bank_q == 1'(b));
+    assign bank_address[b] = bank_write[b] ? survivor_address : trace_address;
+
+    sram_128x64 u_sram (
+      .clk       (clk),
+      .enable    (bank_enable[b]),
+      .write     (bank_write[b]),
+      .address   (bank_address[b]),
+      .write_data(survivor_data),
+      .read_data (bank_read_data[b])
+    );
+  end
+
+  assign trace_data = bank_read_data[traceback_bank_q];
+
+  // records and stream counts
+  logic        decode_result;
+  logic        push;
+  logic [79:0] push_record;
+  logic [8:0]  stream_decodes_q;
+  logic [5:0]  stream_hits_q;
+
+  assign decode_result = trace_state_q == TRACE_DECODE && result_valid;
+  assign push = (decode_result && hit) || trace_state_q == TRACE_DONE;
+
+  always_comb begin
+    if (trace_state_q == TRACE_DONE) begin
+      push_record = {traceback_context_q.done_tag, 36'd0, traceback_context_q.errors,
+                     stream_hits_q, stream_decodes_q, traceback_context_q.beats};
+    end else begin
+      push_record = {traceback_context_q.tag, rnti_index, traceback_context_q.size_index,
+                     4'd0, payload};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_decodes_q <= '0;
+      stream_hits_q <= '0;
+      decode_pulse <= 1'b0;
+      hit_pulse <= 1'b0;
+    end else begin
+      if (trace_state_q == TRACE_DONE) begin
+        stream_decodes_q <= '0;
+        stream_hits_q <= '0;
+      end else if (decode_result) begin
+        stream_decodes_q <= stream_decodes_q + 9'd1;
+        if (hit && stream_hits_q != 6'd63) begin
+          stream_hits_q <= stream_hits_q + 6'd1;
+        end
+      end
+      decode_pulse <= decode_result;
+      hit_pulse <= decode_result && hit;
+    end
+  end
+
+  result_out u_result_out (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .reserve      (handoff),
+    .reserve_count(room_needed),
+    .release_slot (decode_result && !hit),
+    .room         (room),
+    .push         (push),
+    .push_record  (push_record),
+    .res_ready    (res_ready),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_tag      (res_tag)
+  );
+
+endmodule

@@ -1,0 +1,182 @@
+module viterbi (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic [6:0]       k,
+  input  logic             entry_valid,
+  input  logic [2:0][5:0]  entries,
+  output logic             survivor_write,
+  output logic [6:0]       survivor_address,
+  output logic [63:0]      survivor_data,
+  output logic             done,
+  output logic [5:0]       best_state
+);
+
+  localparam logic [6:0] GENERATOR0 = 7'h5B;
+  localparam logic [6:0] GENERATOR1 = 7'h79;
+  localparam logic [6:0] GENERATOR2 = 7'h75;
+
+  // code bits of the branch from state 2*(n mod 32) into state n, bit i for generator i
+  function automatic logic [2:0] code_word(logic [5:0] next);
+    logic [6:0] register;
+    register = {next, 1'b0};
+    return {^(register & GENERATOR2), ^(register & GENERATOR1), ^(register & GENERATOR0)};
+  endfunction
+
+  // branch metrics
+  logic [2:0][4:0] cost_zero;
+  logic [2:0][4:0] cost_one;
+  logic [7:0][6:0] metric;
+  logic [7:0][6:0] metric_q;
+  logic            metric_valid_q;
+  logic [7:0][6:0] branch_q;
+  logic [7:0][7:0] difference_q;
+  logic            step;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      cost_zero[i] = entries[i][5] ? 5'(-entries[i]) : 5'd0;
+      cost_one[i] = !entries[i][5] ? entries[i][4:0] : 5'd0;
+    end
+    for (int w = 0; w < 8; w++) begin
+      logic [6:0] total;
+      total = '0;
+      for (int i = 0; i < 3; i++) begin
+        total = total + {2'b00, w[i] ? cost_one[i] : cost_zero[i]};
+      end
+      metric[w] = total > 7'd73 ? 7'd73 : total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    metric_q <= metric;
+    branch_q <= metric_q;
+    for (int w = 0; w < 8; w++) begin
+      difference_q[w] <= {1'b0, metric_q[7 - w]} - {1'b0, metric_q[w]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      metric_valid_q <= 1'b0;
+      step <= 1'b0;
+    end else begin
+      metric_valid_q <= entry_valid;
+      step <= metric_valid_q;
+    end
+  end
+
+  // add-compare-select array
+  logic [63:0]      decision;
+  logic [63:0][9:0] path_metric;
+
+  for (genvar n = 0; n < 64; n++) begin : g_acs
+    localparam logic [2:0] WORD = code_word(6'(n));
+
+    acs_unit u_acs (
+      .clk              (clk),
+      .reset            (reset),
+      .scan_en          (scan_en),
+      .clear            (start),
+      .step             (step),
+      .metric_zero      (path_metric[2 * (n % 32)]),
+      .metric_one       (path_metric[2 * (n % 32) + 1]),
+      .branch_zero      (branch_q[WORD]),
+      .branch_one       (branch_q[~WORD]),
+      .branch_difference(difference_q[WORD]),
+      .decision         (decision[n]),
+      .metric_q         (path_metric[n])
+    );
+  end
+
+  // step count and survivor words
+  logic [7:0] step_count_q;
+  logic [7:0] last_step_q;
+  logic       last_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step_count_q <= '0;
+      last_step_q <= {1'b0, k} + 8'd119;
+    end else if (step) begin
+      step_count_q <= step_count_q + 8'd1;
+    end
+    survivor_data <= decision;
+    survivor_address <= step_count_q[6:0] - 7'd64;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      survivor_write <= 1'b0;
+      last_q <= 1'b0;
+    end else begin
+      survivor_write <= step && step_count_q >= 8'd64;
+      last_q <= step && step_count_q == last_step_q;
+    end
+  end
+
+  // best end state
+  // The frozen path metrics are scanned four states a cycle in state order.
+  // A later state replaces the best only with a smaller metric, so the
+  // lowest state wins a tie.
+  function automatic logic [15:0] pick(logic [15:0] lower, logic [15:0] upper);
+    return 10'(upper[9:0] - lower[9:0]) >= 10'd512 ? upper : lower;
+  endfunction
+
+  logic             scan_q;
+  logic [3:0]       scan_index_q;
+  logic [3:0][15:0] candidate;
+  logic [1:0][15:0] pair;
+  logic [1:0][15:0] pair_q;
+  logic             pair_valid_q;
+  logic             pair_first_q;
+  logic             pair_last_q;
+  logic [15:0]      group_best;
+  logic [15:0]      best_q;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = {scan_index_q, 2'(i), path_metric[{scan_index_q, 2'(i)}]};
+    end
+    pair[0] = pick(candidate[0], candidate[1]);
+    pair[1] = pick(candidate[2], candidate[3]);
+    group_best = pick(pair_q[0], pair_q[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_q) begin
+      pair_q <= pair;
+    end
+    if (pair_valid_q) begin
+      best_q <= pair_first_q ? group_best : pick(best_q, group_best);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_q <= 1'b0;
+      scan_index_q <= '0;
+      pair_valid_q <= 1'b0;
+      pair_first_q <= 1'b0;
+      pair_last_q <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      if (last_q) begin
+        scan_q <= 1'b1;
+      end else if (scan_index_q == 4'd15) begin
+        scan_q <= 1'b0;
+      end
+      if (scan_q) begin
+        scan_index_q <= scan_index_q + 4'd1;
+      end
+      pair_valid_q <= scan_q;
+      pair_first_q <= scan_q && scan_index_q == 4'd0;
+      pair_last_q <= scan_q && scan_index_q == 4'd15;
+      done <= pair_valid_q && pair_last_q;
+    end
+  end
+
+  assign best_state = best_q[15:10];
+
+endmodule
