@@ -45,17 +45,17 @@ module decoder
   job_context_t viterbi_context_q;
   job_context_t traceback_context_q;
 
-  assign job_context = '{
-    final_job:   job_final,
-    k:           job_k,
-    tag:         job_tag,
-    size_index:  job_size_index,
-    rnti_enable: job_rnti_enable,
-    rnti:        job_rnti,
-    done_tag:    job_done_tag,
-    errors:      job_done_status[27:25],
-    beats:       job_done_status[9:0]
-  };
+  always_comb begin
+    job_context.final_job = job_final;
+    job_context.k = job_k;
+    job_context.tag = job_tag;
+    job_context.size_index = job_size_index;
+    job_context.rnti_enable = job_rnti_enable;
+    job_context.rnti = job_rnti;
+    job_context.done_tag = job_done_tag;
+    job_context.errors = job_done_status[27:25];
+    job_context.beats = job_done_status[9:0];
+  end
 
   // stage occupancy
   logic job_take;
@@ -68,6 +68,7 @@ module decoder
 
   assign job_take = job_valid && job_ready;
   assign decode_take = job_take && !job_done_only;
+  assign pass_start = accumulate_full_q && accumulate_complete_q && !viterbi_full_q;
 
   // rate matching and register file
   logic                     read_valid;
@@ -118,11 +119,7 @@ module decoder
     end
   end
 
-  // accumulate stage
-
-  assign pass_start = accumulate_full_q && accumulate_complete_q && !viterbi_full_q;
-
-  // job contexts are written once a decode, so they sit behind clock gates
+  // Job contexts are written once a decode, so they sit behind clock gates
   logic accumulate_clk;
   logic viterbi_clk;
   logic traceback_clk;
@@ -310,13 +307,17 @@ module decoder
       trace_start_q <= handoff && !viterbi_done_only_q;
       case (trace_state_q)
         TRACE_IDLE: begin
-          if (handoff) begin
-            trace_state_q <= viterbi_done_only_q ? TRACE_DONE : TRACE_DECODE;
+          if (handoff && viterbi_done_only_q) begin
+            trace_state_q <= TRACE_DONE;
+          end else if (handoff) begin
+            trace_state_q <= TRACE_DECODE;
           end
         end
         TRACE_DECODE: begin
-          if (result_valid) begin
-            trace_state_q <= traceback_context_q.final_job ? TRACE_DONE : TRACE_IDLE;
+          if (result_valid && traceback_context_q.final_job) begin
+            trace_state_q <= TRACE_DONE;
+          end else if (result_valid) begin
+            trace_state_q <= TRACE_IDLE;
           end
         end
         default: begin

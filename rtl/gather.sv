@@ -96,7 +96,7 @@ module gather (
   logic        search_finished;
   logic        job_taken;
 
-  // CSI-RS presence in this subframe, period codes 5, 10, 20, 40 and 80 ms
+  // CSI-RS presence in this subframe
   function automatic logic csi_present(input logic [2:0] period, input logic [6:0] offset, input logic [2:0] frame, input logic [3:0] subframe);
     logic [6:0] position;
     case (period)
@@ -111,7 +111,7 @@ module gather (
 
   assign search_start = (phase == IDLE) && stream_end && (stream_errors == 3'b0);
 
-  // the current table is valid from the cycle after stream_start
+  // the current table is valid one cycle after stream_start, so planning starts then
   always_ff @(posedge clk) begin
     if (reset) begin
       table_start <= 1'b0;
@@ -119,6 +119,7 @@ module gather (
       table_start <= stream_start;
     end
   end
+
   assign job_taken = job_valid && job_ready;
 
   always_ff @(posedge clk) begin
@@ -308,7 +309,8 @@ module gather (
     end
   end
 
-  // estimate cache load, one slot a cycle once the previous job has left the queue
+  // estimate cache load
+  // the load waits until the previous job has issued its last element, because issue reads the cache directly
   logic [2:0] cache_pipe_valid;
   logic [2:0] cache_pipe_slot [3];
   logic       cache_pipe_port_high [3];
@@ -363,7 +365,8 @@ module gather (
   assign cache_port0 = (cache_pipe_port_high[2] && !cache_pipe_distributed[2]) ? est_read_data1[43:0] : est_read_data0[43:0];
 
   for (genvar k = 0; k < 8; k++) begin : u_cache
-    logic gated_clk;
+    logic        gated_clk;
+    logic [87:0] entry;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -371,8 +374,6 @@ module gather (
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
-
-    logic [87:0] entry;
 
     always_ff @(posedge gated_clk) begin
       entry <= {est_read_data1[43:0], cache_port0};
@@ -429,7 +430,7 @@ module gather (
     end
   end
 
-  // tone reader: walks the candidate symbol by symbol and reads up to two words a cycle
+  // tone reader
   logic [3:0]  reader_symbol;
   logic [95:0] reader_vector;
   logic [11:0] reader_port;
@@ -485,27 +486,41 @@ module gather (
   logic [95:0] picked_bits;
   logic [5:0]  row [4];
 
+  // saturating count of earlier words as a log-depth prefix, to keep the pick loop short
+  logic [31:0] prefix_one [6];
+  logic [31:0] prefix_two [6];
+  logic [31:0] prefix_three [6];
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       words[i] = |reader_vector[3*i +: 3];
     end
-    for (int i = 0; i < 32; i++) begin
-      one_before[i] = 1'b0;
-      two_before[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        one_before[i] = one_before[i] | words[j];
+    prefix_one[0] = words;
+    prefix_two[0] = '0;
+    prefix_three[0] = '0;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= (1 << level)) begin
+          prefix_one[level+1][i] = prefix_one[level][i] | prefix_one[level][i - (1 << level)];
+          prefix_two[level+1][i] = prefix_two[level][i] | prefix_two[level][i - (1 << level)] |
+                                   (prefix_one[level][i] & prefix_one[level][i - (1 << level)]);
+          prefix_three[level+1][i] = prefix_three[level][i] | prefix_three[level][i - (1 << level)] |
+                                     (prefix_two[level][i] & prefix_one[level][i - (1 << level)]) |
+                                     (prefix_one[level][i] & prefix_two[level][i - (1 << level)]);
+        end else begin
+          prefix_one[level+1][i] = prefix_one[level][i];
+          prefix_two[level+1][i] = prefix_two[level][i];
+          prefix_three[level+1][i] = prefix_three[level][i];
+        end
       end
     end
-    for (int i = 0; i < 32; i++) begin
-      for (int j = 0; j < i; j++) begin
-        two_before[i] = two_before[i] | (words[j] & one_before[j]);
-      end
-    end
+    one_before = {prefix_one[5][30:0], 1'b0};
+    two_before = {prefix_two[5][30:0], 1'b0};
     first_word = words & ~one_before;
     second_word = words & one_before & ~two_before;
-    has_one = |words;
-    has_two = |(words & one_before);
-    has_three = |(words & two_before);
+    has_one = prefix_one[5][31];
+    has_two = prefix_two[5][31];
+    has_three = prefix_three[5][31];
 
     first_bank = '0;
     second_bank = '0;
@@ -527,6 +542,7 @@ module gather (
     end
   end
 
+  // reserved counts queued and in-flight words, so a read always finds a free entry
   assign pick_first = reader_active && has_one && (reserved < (QUEUE_BITS+1)'(QUEUE_DEPTH));
   assign pick_second = pick_first && has_two && (second_bank != first_bank) && (reserved < (QUEUE_BITS+1)'(QUEUE_DEPTH - 1));
   assign reader_empty = !has_one || (pick_first && !has_two) || (pick_second && !has_three);
@@ -560,7 +576,7 @@ module gather (
     end
   end
 
-  // word address of pair row x is 56x + 4 * symbol + word
+  // word address 56 * (pair / 4) + 4 * symbol + word
   always_comb begin
     for (int x = 0; x < 4; x++) begin
       row[x] = 6'(14 * x) + {2'b0, reader_symbol};
@@ -589,7 +605,7 @@ module gather (
     end
   end
 
-  // word tags travel with the bank read latency
+  // word tags along the read latency
   typedef struct packed {
     logic [2:0] slot;
     logic [2:0] mask;
@@ -632,7 +648,8 @@ module gather (
     tag_second[2] <= tag_second[1];
   end
 
-  // word queue, split into even and odd entries so that each half takes one word a cycle
+  // word queue
+  // even and odd entries are kept apart so that each half takes at most one word a cycle and needs no write select
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0]   queue_count;
@@ -719,7 +736,7 @@ module gather (
     end
   end
 
-  // element issue, two a cycle from the head word and the word after it
+  // element issue
   logic [QUEUE_BITS-2:0] head_row;
   logic [119:0] head_word;
   logic [119:0] next_word;
@@ -836,13 +853,14 @@ module gather (
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_valid <= '0;
+      lane_last <= '0;
     end else begin
       lane_valid <= {issue_second, issue_first};
+      lane_last <= {second_last && issue_second, first_last && issue_first};
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_last <= {second_last && issue_second, first_last && issue_first};
     lane_tone[0] <= first_data;
     lane_tone[1] <= second_data;
     lane_est[0] <= cache_entry[head_tag.slot][44*first_port +: 44];

@@ -12,7 +12,7 @@ module gold_seq (
   output logic [3:0] gold_bits
 );
 
-  // x1 and the columns of the x2 map after the 1600-step advance
+  // x1 and the x2 columns after 1600 steps
   localparam logic [30:0] X1_START = 31'h5e485840;
   localparam logic [30:0] X2_COLUMN [13] = '{
     31'h70889900, 31'h1199ab01, 31'h53bbcf03, 31'h57ff0707, 31'h2ffe0e0e,
@@ -63,7 +63,7 @@ module gold_seq (
     end
   end
 
-  // running state, 0, 2 or 4 bits a cycle
+  // running state
   always_ff @(posedge clk) begin
     if (gold_load) begin
       x1 <= X1_START;

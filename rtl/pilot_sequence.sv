@@ -164,9 +164,13 @@ module pilot_sequence (
     end
   end
 
+  // each field is written by its own constant select, because Yosys's
+  // slang frontend kept only field 0 of a part-select indexed by symbol
   always_ff @(posedge clk) begin
-    if (capture) begin
-      sequence_bits[6*symbol +: 6] <= x1[5:0] ^ x2[5:0];
+    for (int field = 0; field < 4; field++) begin
+      if (capture && symbol == 2'(field)) begin
+        sequence_bits[6*field +: 6] <= x1[5:0] ^ x2[5:0];
+      end
     end
   end
 

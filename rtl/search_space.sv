@@ -76,7 +76,7 @@ module search_space (
     end
   end
 
-  // search-space start Y per set, one bit of the factor a cycle
+  // search-space start per set
   logic        y_busy;
   logic        y_set;
   logic [3:0]  y_iteration;
@@ -312,8 +312,12 @@ module search_space (
 
         SLOTS: begin
           slot <= slot + 3'd1;
-          plan_pairs[4*slot +: 4] <= stream_pair;
-          plan_ereg_high[4*slot +: 4] <= ereg_high;
+          for (int entry = 0; entry < 8; entry++) begin
+            if (slot == 3'(entry)) begin
+              plan_pairs[4*entry +: 4] <= stream_pair;
+              plan_ereg_high[4*entry +: 4] <= ereg_high;
+            end
+          end
           if (sync_subframe && sync_pairs[stream_pair] && ereg_high != '0) begin
             sync_skip <= 1'b1;
           end

@@ -14,8 +14,8 @@ module softbit_rf
   output logic [2:0][5:0]            read_data
 );
 
-  // Entry (row i, column u) holds code bit d(i, u') of the decode with
-  // u' = u. The three Viterbi reads of a step share one column select.
+  // Entry i*K + u is held at row i, column u, so the three Viterbi reads of
+  // a step share one column select.
   localparam int PORTS = 2 * LANES;
   localparam int COLUMNS = 72;
   localparam int BANKS = PORTS <= 4 ? 4 : 8;
@@ -40,27 +40,51 @@ module softbit_rf
   // accumulate routing
   always_ff @(posedge clk) begin
     clear_q <= clear;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_soft_q[b] <= '0;
-      bank_high_q[b] <= '0;
-      bank_low_q[b] <= '0;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_route
+    logic [4:0]         soft_value;
+    logic [3*HIGHS-1:0] high;
+    logic [7:0]         low;
+
+    always_comb begin
+      soft_value = '0;
+      high = '0;
+      low = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (acc_enable[p] && acc_column[p] >= 7'(STARTS) && acc_column[p] % 7'(BANKS) == 7'(b)) begin
-          bank_soft_q[b] <= acc_soft[p];
-          bank_high_q[b][32'(acc_row[p]) * HIGHS + 32'(acc_column[p]) / BANKS / 8] <= 1'b1;
-          bank_low_q[b][32'(acc_column[p]) / BANKS % 8] <= 1'b1;
+          soft_value = acc_soft[p];
+          high[32'(acc_row[p]) * HIGHS + 32'(acc_column[p]) / BANKS / 8] = 1'b1;
+          low[32'(acc_column[p]) / BANKS % 8] = 1'b1;
         end
       end
     end
-    for (int s = 0; s < STARTS; s++) begin
-      start_soft_q[s] <= '0;
-      start_row_q[s] <= '0;
+
+    always_ff @(posedge clk) begin
+      bank_soft_q[b] <= soft_value;
+      bank_high_q[b] <= high;
+      bank_low_q[b] <= low;
+    end
+  end
+
+  for (genvar s = 0; s < STARTS; s++) begin : g_start_route
+    logic [4:0] soft_value;
+    logic [2:0] row;
+
+    always_comb begin
+      soft_value = '0;
+      row = '0;
       for (int p = 0; p < PORTS; p++) begin
         if (acc_enable[p] && acc_column[p] == 7'(s)) begin
-          start_soft_q[s] <= acc_soft[p];
-          start_row_q[s][acc_row[p]] <= 1'b1;
+          soft_value = acc_soft[p];
+          row[acc_row[p]] = 1'b1;
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      start_soft_q[s] <= soft_value;
+      start_row_q[s] <= row;
     end
   end
 
@@ -84,10 +108,11 @@ module softbit_rf
 
       assign sum = {value_q[5], value_q} + {{2{addend[4]}}, addend};
 
+      // clamp to -31 .. +31, so -32 saturates as well
       always_comb begin
         if (!sum[6] && sum[5]) begin
           saturated = 6'sd31;
-        end else if (sum[6] && !sum[5]) begin
+        end else if (sum[6] && (!sum[5] || sum[4:0] == 5'd0)) begin
           saturated = -6'sd31;
         end else begin
           saturated = sum[5:0];
@@ -125,24 +150,27 @@ module softbit_rf
   end
 
   // read trees
-  logic [2:0][5:0] row_data;
+  for (genvar i = 0; i < 3; i++) begin : g_read
+    logic [COLUMNS*6-1:0] row_bits;
+    logic [5:0]           data;
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      row_data[i] = '0;
+    assign row_bits = entries[i];
+
+    always_comb begin
+      data = '0;
       for (int g = 0; g < 9; g++) begin
         logic [5:0] group_data;
         group_data = '0;
         for (int y = 0; y < 8; y++) begin
-          group_data = group_data | ({6{read_low_q[y]}} & entries[i][8 * g + y]);
+          group_data = group_data | ({6{read_low_q[y]}} & row_bits[6 * (8 * g + y) +: 6]);
         end
-        row_data[i] = row_data[i] | ({6{read_high_q[g]}} & group_data);
+        data = data | ({6{read_high_q[g]}} & group_data);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    read_data <= row_data;
+    always_ff @(posedge clk) begin
+      read_data[i] <= data;
+    end
   end
 
 endmodule

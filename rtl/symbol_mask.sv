@@ -22,7 +22,7 @@ module symbol_mask (
 
   assign pilot = (symbol == 4'd5) || (symbol == 4'd6) || (symbol == 4'd12) || (symbol == 4'd13);
 
-  // element number of subcarrier 0, modulo 32
+  // element number of subcarrier 0 modulo 32
   always_comb begin
     case (symbol)
       4'd0: first_element = 5'd0;
@@ -69,7 +69,7 @@ module symbol_mask (
     end
   end
 
-  // two-port CSI-RS configurations, subcarrier k' of symbols l0 and l0 + 1
+  // two-port CSI-RS configurations
   always_comb begin
     csi = '0;
     case (symbol)

@@ -58,7 +58,6 @@ module tone_in (
   // hold register
   // a taken beat is written to its bank from here, or waits here while the
   // banks still hold the previous stream
-  logic         hold_clk;
   logic         hold_last;
   logic [2:0]   hold_carrier;
   logic [3:0]   hold_subframe;
@@ -67,19 +66,14 @@ module tone_in (
   logic         hold_waiting;
   logic         busy;
 
-  clock_gate u_hold_gate (
-    .clk      (clk),
-    .enable   (taken || reset),
-    .scan_en  (scan_en),
-    .gated_clk(hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_last <= capture_last;
-    tone_write_data <= capture_data;
-    hold_carrier <= capture_carrier;
-    hold_subframe <= capture_subframe;
-    hold_frame <= capture_frame;
+  always_ff @(posedge clk) begin
+    if (taken || reset) begin
+      hold_last <= capture_last;
+      tone_write_data <= capture_data;
+      hold_carrier <= capture_carrier;
+      hold_subframe <= capture_subframe;
+      hold_frame <= capture_frame;
+    end
   end
 
   // stream state

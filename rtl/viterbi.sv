@@ -34,11 +34,12 @@ module viterbi (
   logic [7:0][7:0] difference_q;
   logic            step;
 
+  for (genvar i = 0; i < 3; i++) begin : g_cost
+    assign cost_zero[i] = entries[i][5] ? 5'(-entries[i]) : 5'd0;
+    assign cost_one[i] = !entries[i][5] ? entries[i][4:0] : 5'd0;
+  end
+
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      cost_zero[i] = entries[i][5] ? 5'(-entries[i]) : 5'd0;
-      cost_one[i] = !entries[i][5] ? entries[i][4:0] : 5'd0;
-    end
     for (int w = 0; w < 8; w++) begin
       logic [6:0] total;
       total = '0;
@@ -71,6 +72,8 @@ module viterbi (
   logic [63:0]      decision;
   logic [63:0][9:0] path_metric;
 
+  // Every generator taps the oldest register bit, so the branch from the
+  // odd predecessor carries the complement of the even one's code word.
   for (genvar n = 0; n < 64; n++) begin : g_acs
     localparam logic [2:0] WORD = code_word(6'(n));
 
@@ -119,15 +122,18 @@ module viterbi (
   // best end state
   // The frozen path metrics are scanned four states a cycle in state order.
   // A later state replaces the best only with a smaller metric, so the
-  // lowest state wins a tie.
+  // lowest state wins a tie. The scan multiplexers span the whole ACS array,
+  // so their outputs are registered before the first compare.
   function automatic logic [15:0] pick(logic [15:0] lower, logic [15:0] upper);
     return 10'(upper[9:0] - lower[9:0]) >= 10'd512 ? upper : lower;
   endfunction
 
   logic             scan_q;
   logic [3:0]       scan_index_q;
-  logic [3:0][15:0] candidate;
-  logic [1:0][15:0] pair;
+  logic [3:0][15:0] candidate_q;
+  logic             candidate_valid_q;
+  logic             candidate_first_q;
+  logic             candidate_last_q;
   logic [1:0][15:0] pair_q;
   logic             pair_valid_q;
   logic             pair_first_q;
@@ -135,18 +141,17 @@ module viterbi (
   logic [15:0]      group_best;
   logic [15:0]      best_q;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      candidate[i] = {scan_index_q, 2'(i), path_metric[{scan_index_q, 2'(i)}]};
-    end
-    pair[0] = pick(candidate[0], candidate[1]);
-    pair[1] = pick(candidate[2], candidate[3]);
-    group_best = pick(pair_q[0], pair_q[1]);
-  end
+  assign group_best = pick(pair_q[0], pair_q[1]);
 
   always_ff @(posedge clk) begin
     if (scan_q) begin
-      pair_q <= pair;
+      for (int i = 0; i < 4; i++) begin
+        candidate_q[i] <= {scan_index_q, 2'(i), path_metric[{scan_index_q, 2'(i)}]};
+      end
+    end
+    if (candidate_valid_q) begin
+      pair_q[0] <= pick(candidate_q[0], candidate_q[1]);
+      pair_q[1] <= pick(candidate_q[2], candidate_q[3]);
     end
     if (pair_valid_q) begin
       best_q <= pair_first_q ? group_best : pick(best_q, group_best);
@@ -157,6 +162,9 @@ module viterbi (
     if (reset) begin
       scan_q <= 1'b0;
       scan_index_q <= '0;
+      candidate_valid_q <= 1'b0;
+      candidate_first_q <= 1'b0;
+      candidate_last_q <= 1'b0;
       pair_valid_q <= 1'b0;
       pair_first_q <= 1'b0;
       pair_last_q <= 1'b0;
@@ -170,9 +178,12 @@ module viterbi (
       if (scan_q) begin
         scan_index_q <= scan_index_q + 4'd1;
       end
-      pair_valid_q <= scan_q;
-      pair_first_q <= scan_q && scan_index_q == 4'd0;
-      pair_last_q <= scan_q && scan_index_q == 4'd15;
+      candidate_valid_q <= scan_q;
+      candidate_first_q <= scan_q && scan_index_q == 4'd0;
+      candidate_last_q <= scan_q && scan_index_q == 4'd15;
+      pair_valid_q <= candidate_valid_q;
+      pair_first_q <= candidate_first_q;
+      pair_last_q <= candidate_last_q;
       done <= pair_valid_q && pair_last_q;
     end
   end
