@@ -420,6 +420,13 @@ def case_commit(case):
         {0x4C: 110 | 1 << 8},
         {0x44: 71 | 1 << 8},
     ]
+    # a table never written is illegal, and each carrier has its own refused bit
+    for carrier in (2, 3, 4):
+        case.commit(carrier, refused=(carrier,))
+        case.read(0x008)
+        case.write(0x008, 1 << carrier)
+        case.read(0x008)
+
     case.configure(1, table_c)
     for changes in illegal:
         for offset, value in changes.items():
@@ -454,6 +461,13 @@ def case_commit(case):
     case.add_built(builder, expect_all=False)
     case.allow(1)
     case.wait()
+
+    # carrier 0 once its commit has been applied
+    case.write(table_base(0), table_a[0x00] & ~0x1F)
+    case.commit(0, refused=(0,))
+    case.read(0x008)
+    case.write(0x008, 0x1)
+    case.read(0x008)
 
     # carrier 1 has never had a table accepted
     builder = case.builder(table_c, 1, 3, 0, noise=6.0)

@@ -192,7 +192,6 @@ module epdcch_bd
   tone_in u_tone_in (
     .clk               (clk),
     .reset             (reset),
-    .scan_en           (scan_en),
     .tone_valid        (tone_valid),
     .tone_ready        (tone_ready),
     .tone_last         (tone_last),

@@ -1,7 +1,6 @@
 module tone_in (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
   input  logic         tone_valid,
   output logic         tone_ready,
   input  logic         tone_last,
