@@ -34,10 +34,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-early: place
+early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-ci: model cases_check mutants place early
+# the mutant runs and the flow use their own cores side by side
+ci: model cases_check
+	$(MAKE) -j2 mutants place
+	$(MAKE) early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,60 @@
+export DESIGN_NAME = epdcch_bd
+export DESIGN_NICKNAME = epdcch_bd
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACRO_NAMES = fakeram_256x128 fakeram_32x46 fakeram7_128x64
+
+# sources
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+ifeq ($(origin VERILOG_FILES), undefined)
+export VERILOG_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(PROJECT_DIR)/" + name for name in json.load(open("$(DESIGN_JSON)"))["files"]))')
+export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(PROJECT_DIR)/" + name for name in json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow reads the functional constraints with scan_en and test_mode left free, so that hold repair sees the shift paths.
+export FLOW_TEST_PINS_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1017
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+# the stock adder map and the ABC area script both leave the adders and compares too slow for the core clock
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE = u_rst_clk/* u_rst_pclk/*
+export SYNC_FIRST_STAGES = *_sync/first_stage*
+
+# floorplan
+export CORE_UTILIZATION = 46
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# M1 carries only the cells' own pins and rails, so signal routing starts on M2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl

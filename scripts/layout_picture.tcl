@@ -1,0 +1,13 @@
+# picture of a database for runs/ (env: PICTURE_ODB, PICTURE_PNG, PICTURE_WIDTH)
+read_db $::env(PICTURE_ODB)
+
+# the grid straps hide everything below them, so drop them from this session only
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
+save_image -web -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
