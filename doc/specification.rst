@@ -134,7 +134,9 @@ Gather stalls come on top and are counted in the STALLS register.
 One lane would need 132 to 144 cycles to issue a level-4 candidate's
 elements, which with the 216 cycles that do not depend on the lane count
 exceeds 288, so the block has two lanes (``LANES`` = 2) and four
-accumulate ports.
+accumulate ports. With two lanes the design synthesizes to about 89,000
+cells, so a third lane, which the throughput does not need, was not
+taken.
 
 The path-metric window is derived in the decoding algorithm chapter: with
 branch metrics clamped at 73, two compared metrics differ by at most 511,
@@ -225,8 +227,11 @@ Floorplan
 The outline is a 3:2 rectangle, wider than tall, sized from the first
 synthesis so that the standard cells and the macros fill 46% of the core.
 The macros take 6,476 um2 (four tone banks of 16.72 x 84 um, two estimate
-banks of 6.08 x 11.2 um and two survivor banks of 16.72 x 21.6 um). The
-data flow runs west to east and the floorplan follows it.
+banks of 6.08 x 11.2 um and two survivor banks of 16.72 x 21.6 um) and the
+synthesized standard cells 11,525 um2, so the core is
+(11,525 + 6,476) / 0.46 = 39,100 um2 or more. On the placement grid it
+comes to 249.4 x 166.1 um (41,435 um2). The data flow runs west to east
+and the floorplan follows it.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,84 @@
+# epdcch_bd
+
+`epdcch_bd` is the LTE EPDCCH blind decoder of a handset modem. It takes
+one carrier's EPDCCH PRB pairs from the symbol buffer after each subframe,
+estimates the channel from the demodulation pilots, tries every candidate
+of the carrier's search space (gather, two-antenna combining, soft bits,
+descrambling, rate dematching, tail-biting Viterbi, CRC against up to four
+RNTIs) and posts the hits on its result port. One instance serves up to
+five aggregated carriers in turn. It is one flat ASAP7 macro clocked at
+983.04 MHz, with eight SRAM macros, written in SystemVerilog and
+implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
+
+![placed layout](runs/placed.png)
+
+The block is **not signed off**. The design is placed (picture above,
+commit `fc9cd84`); clock tree, routing and the whole sign-off run are
+open.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | WNS +39.7 ps, TNS 0 after placement, ideal clocks | placement, `fc9cd84` |
+| hold at SS and FF | >= 0 | not run (no clock tree yet) | |
+| APB clock | 100 MHz, asynchronous | constrained, no violation after placement | placement, `fc9cd84` |
+| uncertainty | 30 ps setup, 8 ps hold | in the constraints, `signoff` sdc check passes | early run, `fc9cd84` |
+| tone port | 660 ps in and out | in the constraints; every port path at least +39.7 ps after placement | placement, `fc9cd84` |
+| result port | 460 ps | worst path +39.7 ps (`res_valid`) after placement | placement, `fc9cd84` |
+| APB ports | 5 ns | in the constraints, no violation | placement, `fc9cd84` |
+| outline | 3:2, 46% starting utilization | 249.4 x 166.1 um core, 46.1% | floorplan, `fc9cd84` |
+| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | placement, `fc9cd84` |
+| signal routing | M1 to M7 | set in the flow, not routed yet | |
+| SLVT share | at most 28% of cells | 24.1% after placement | placement, `fc9cd84` |
+| static IR drop | at most 2% per rail | not run | |
+| exceptions on register file and ACS | none | none; `signoff` exceptions check passes | early run, `fc9cd84` |
+| throughput, `candidate_cycles` | at most 288 | 235.2 | bench, `27a579e` |
+| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | bench, `27a579e` |
+| bench on the RTL | 12 runs pass | 12 of 12 | bench, `1d8c8ac` |
+| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | coverage, `1d8c8ac` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants, `27a579e` |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/`), the reference model and its cases,
+the whole RTL at full size, the self-checking testbench with all twelve
+runs passing, mutants and coverage above their bars, constraints for the
+`func` and `shift` modes, and the flow through placement with timing met
+at the slow corner with ideal clocks.
+
+Open: the clock tree, routing, GDS and the whole `signoff` run; hold at
+the fast corner; IR drop; the project's own scan-shift, four-state,
+SLVT and utilization scripts; RTL freeze. Four mutants survive without a
+test (listed in `doc/verification.rst`). The planned size of about 50,000
+cells does not hold: synthesis gives 89,221 cells (`runs/first_synthesis.rst`).
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, and `signoff run --early` on the placed database |
+| `make bench` | `signoff` design and bench checks on the RTL |
+| `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
+| `make cases` | regenerate `tests/cases` from the model |
+| `make signoff` | a full `signoff` run on the built files |
+
+`build/` may be a link to a cache folder. The project needs these tools,
+all installed on the build machine: `signoff` (the project's sign-off
+command), OpenROAD-flow-scripts with OpenROAD and Yosys (with
+`read_slang`), Verilator, Icarus Verilog, KLayout and Python 3.
+
+## Contents
+
+| folder | content |
+|---|---|
+| `doc/` | specification, decoding algorithm, interface, design review, verification, model |
+| `rtl/` | RTL, one module per file |
+| `views/` | simulation model of the `fakeram7_128x64` macro |
+| `model/` | bit-exact reference model and case generator |
+| `tb/` | testbench and its open items |
+| `tests/cases/` | generated bench cases |
+| `constraints/` | sign-off constraints of the `func` and `shift` modes |
+| `flow/`, `scripts/` | ORFS configuration, hooks and checks |
+| `signoff/` | `signoff` configuration and the specification's limits |
+| `runs/` | run table, run records and layout pictures |
