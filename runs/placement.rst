@@ -43,6 +43,25 @@ checks, and the sign-off constraints hold the pins by case analysis.
    * - global placement overflow at the end
      - 0.194 (routability mode, weighted congestion 0.94)
 
+Worst setup path of each unit at the slow corner (from
+``3_place_units.rpt``, written by ``flow/placed.tcl``)::
+
+  unit                       slack ps  startpoint -> endpoint
+  ports                          39.7  u_rst_clk/second_stage -> res_valid
+  u_config                       44.7  u_config/check_step[0] -> u_config/reg_read_data[6]
+  u_gather                       49.7  u_config/current_select[4] -> u_gather/reader_vector[91]
+  u_pilot                        77.0  u_config/current_select[1] -> u_pilot/pilot_read_address[6]
+  u_tone_bank[0].u_sram         101.6  u_config/current_select[1] -> u_tone_bank[0].u_sram/u_macro/addr_in[3]
+  u_decoder                     120.3  test_mode -> u_decoder/u_softbit_rf/g_row[2].g_column[30].u_gate/u_icg/ENA
+  u_tone_in                     200.9  test_mode -> u_tone_in/tone_write_data[102]
+  u_apb                         338.7  scan_en -> u_apb/response_data[12]
+
+The current-carrier select of ``config_regs`` starts three of the worst
+paths, because the current table is a five-way selection of the active
+tables that fans out to every unit. It is static during a search, but it
+is timed as a single-cycle path and has no exception. The add-compare-select
+and accumulate loops are not among the worst paths of their unit.
+
 ``signoff run --early`` on this database passed lock, placement, sdc,
 constrained and exceptions. Not run here: clock tree, routing, hold at
 the fast corner, IR drop and DRC.
