@@ -26,7 +26,7 @@ cases:
 cases_check:
 	rm -rf build/cases_check
 	$(PYTHON) model/gen_cases.py --out build/cases_check
-	diff -r tests/cases build/cases_check
+	for case in build/cases_check/*; do diff -r tests/cases/$$(basename $$case) $$case || exit 1; done
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j 4

@@ -123,28 +123,28 @@ for _next in range(64):
 TRELLIS = tuple(TRELLIS)
 
 
-def branch_metrics(e0, e1, e2, clamp=METRIC_CLAMP, clamp_rule=0):
+def branch_metrics(e0, e1, e2, clamp=METRIC_CLAMP, clamp_fault=()):
     costs = []
     for word in range(8):
         total = 0
         for value, bit in ((e0, word >> 2), (e1, (word >> 1) & 1), (e2, word & 1)):
             if (value > 0 and bit) or (value < 0 and not bit):
                 total += abs(value)
-        compared = total ^ 2 if clamp_rule else total
+        compared = total ^ 2 if word in clamp_fault else total
         costs.append(clamp if compared > clamp else total)
     return costs
 
 
-def viterbi(entries, size, tie_rule=0, trace=None, clamp_rule=0):
+def viterbi(entries, size, tie_rule=0, trace=None, clamp_fault=()):
     """Tail-biting Viterbi decoding of the register file (size K): decoded bits a(0) .. a(K-1).
 
     tie_rule 0 is the block's rule. Any other value picks the opposite branch on
     equal metrics and the highest state on an equal end metric, which the
     self-test uses to show that a wrong rule is detected.
 
-    clamp_rule 0 is the block's clamp. Any other value compares the sum with its
-    bit 1 inverted, so that sums of 72, 74 and 75 give 73, 74 and 75, which the
-    cases use to find decodes that depend on the exact clamp.
+    clamp_fault lists branch words (c0*4 + c1*2 + c2) whose clamp compares the sum
+    with its bit 1 inverted, so that sums of 72, 74 and 75 give 73, 74 and 75.
+    The cases use it to show that a hit depends on the exact clamp.
     """
     index = entry_index(size)
     metrics = [0] * 64
@@ -153,7 +153,7 @@ def viterbi(entries, size, tie_rule=0, trace=None, clamp_rule=0):
     for j in range(steps):
         t = (j - PREROLL) % size
         costs = branch_metrics(entries[index[0][t]], entries[index[1][t]], entries[index[2][t]],
-                               clamp_rule=clamp_rule)
+                               clamp_fault=clamp_fault)
         new_metrics = [0] * 64
         decisions = 0
         for n, ((p0, w0), (p1, w1)) in enumerate(TRELLIS):

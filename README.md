@@ -37,7 +37,7 @@ open.
 | five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | bench, `27a579e` |
 | bench on the RTL | 12 runs pass | 12 of 12 | bench, `1d8c8ac` |
 | coverage | 90% lines and branches | 99.9% lines, 99.4% branches | coverage, `1d8c8ac` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | mutants, `27a579e` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, with the clamp stream of the noise case |
 
 ## What is closed and what is open
 
@@ -49,8 +49,9 @@ at the slow corner with ideal clocks.
 
 Open: the clock tree, routing, GDS and the whole `signoff` run; hold at
 the fast corner; IR drop; the project's own scan-shift, four-state,
-SLVT and utilization scripts; RTL freeze. Four mutants survive without a
-test (listed in `doc/verification.rst`). The planned size of about 50,000
+SLVT and utilization scripts; RTL freeze. Three mutants survive; each
+changes nothing that the specification defines at the ports, as
+`doc/verification.rst` explains. The planned size of about 50,000
 cells does not hold: synthesis gives 89,221 cells (`runs/first_synthesis.rst`).
 
 ## Using the repository
