@@ -142,7 +142,8 @@ case              content
                   ``SYNC_PAIRS`` in subframes 0 and 5, CRS with 1, 2 and 4
                   ports, start symbols 0 to 4, up to 8 candidates, payloads
                   of 8 and 56 bits
-``noise``         low SNR, some EPDCCHs fail their CRC
+``noise``         low SNR, some EPDCCHs fail their CRC, and a noiseless
+                  stream whose hits depend on the branch-metric clamp
 ``apb``           ID, reserved bits of every table register, unmapped
                   addresses, a disabled RNTI, counters after one stream
 ``backpressure``  traffic of a small back-to-back case, many hits

@@ -37,7 +37,7 @@ open.
 | five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | bench, `27a579e` |
 | bench on the RTL | 12 runs pass | 12 of 12 | bench, `1d8c8ac` |
 | coverage | 90% lines and branches | 99.9% lines, 99.4% branches | coverage, `1d8c8ac` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, with the clamp stream of the noise case |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, `098e477` |
 
 ## What is closed and what is open
 
