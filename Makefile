@@ -4,6 +4,7 @@ SIGNOFF_CONFIG = signoff/epdcch_bd.toml
 PLACED_ODB = build/flow/results/asap7/epdcch_bd/base/3_place.odb
 
 include Makefile.flow
+include Makefile.checks
 
 .PHONY: help model cases cases_check bench mutants early ci signoff
 
@@ -13,6 +14,7 @@ help:
 	@echo "bench        signoff's design and bench checks on the RTL"
 	@echo "synth floorplan place   implementation stages"
 	@echo "early        signoff's early checks on the placed database"
+	@echo "checks       own scan-shift, four-state, SLVT and utilization checks (checks_placed on the placed design)"
 	@echo "ci           everything that continuous integration runs"
 	@echo "signoff      the whole flow and a full signoff run"
 
@@ -40,7 +42,8 @@ early:
 # the mutant runs and the flow use their own cores side by side
 ci: model cases_check
 	$(MAKE) -j2 mutants place
-	$(MAKE) early
+	$(MAKE) -j2 early checks_placed
+	$(MAKE) checks_fails_placed
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
