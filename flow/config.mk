@@ -58,3 +58,25 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+# Timing is repaired after the tree, in POST_CTS_TCL, once the port budgets have been measured against it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# the SRAM inputs need 50 ps of hold at both corners, and routed parasitics move hold by a few ps more
+export HOLD_SLACK_MARGIN = 15
+# The stock reports can hang once the port budgets refer to a register behind a clock gate that an input (scan_en)
+# enables, so each stage from the tree on writes its own summary instead.
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+
+# finishing
+# M8 and M9 carry the grid's top straps and have no resistance in the platform, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
