@@ -40,5 +40,23 @@ Runs
      - 0.194 (placer)
      - not run
      - 12,389 cells, 6,476 macros
+   * - clock tree (``clock_tree_and_global_route.rst``)
+     - ``8981b27``
+     - clock tree and repair
+     - +13.2
+     - 0
+     - -8.4 (fast)
+     - n/a
+     - not run
+     - 20,771 with macros
+   * - global route (same record)
+     - ``8981b27``
+     - global route and repair
+     - +0.5
+     - 0
+     - +14.9 (fast)
+     - 0
+     - not run
+     - 20,812 with macros
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
