@@ -45,5 +45,9 @@ ci: model cases_check
 	$(MAKE) -j2 early checks_placed
 	$(MAKE) checks_fails_placed
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# both run even when the first fails
+signoff: signoff_flow
+	status=0; \
+	$(MAKE) checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	exit $$status

@@ -13,15 +13,16 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![placed layout](runs/placed.png)
 
 The block is **not signed off**. The design is placed (picture above,
-commit `fc9cd84`); clock tree, routing and the whole sign-off run are
-open.
+commit `fc9cd84`), and the clock tree and global route are done with
+setup and hold met in the flow's own timing (`8981b27`). Detailed routing,
+the GDS and the whole sign-off run are open.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | WNS +39.7 ps, TNS 0 after placement, ideal clocks | placement, `fc9cd84` |
-| hold at SS and FF | >= 0 | not run (no clock tree yet) | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | WNS +0.5 ps, TNS 0 after clock tree and global route (flow timing, not sign-off) | global route, `8981b27` |
+| hold at SS and FF | >= 0 | +30.7 ps (SS), +14.9 ps (FF) after global route (flow timing) | global route, `8981b27` |
 | APB clock | 100 MHz, asynchronous | constrained, no violation after placement | placement, `fc9cd84` |
 | uncertainty | 30 ps setup, 8 ps hold | in the constraints, `signoff` sdc check passes | early run, `fc9cd84` |
 | tone port | 660 ps in and out | in the constraints; every port path at least +39.7 ps after placement | placement, `fc9cd84` |
@@ -47,9 +48,13 @@ runs passing, mutants and coverage above their bars, constraints for the
 `func` and `shift` modes, and the flow through placement with timing met
 at the slow corner with ideal clocks.
 
-Open: the clock tree, routing, GDS and the whole `signoff` run; hold at
-the fast corner; IR drop; the project's own scan-shift, four-state,
-SLVT and utilization scripts; RTL freeze. Three mutants survive; each
+Also closed: the project's own scan-shift, four-state, SLVT and
+utilization checks (`make checks`, on the placed design in CI), each seen
+failing on a planted bad input.
+
+Open: detailed routing, the GDS and the whole `signoff` run (listed in
+`signoff/pending`), sign-off timing with extracted parasitics, IR drop,
+and RTL freeze. Three mutants survive; each
 changes nothing that the specification defines at the ports, as
 `doc/verification.rst` explains. The planned size of about 50,000
 cells does not hold: synthesis gives 89,221 cells (`runs/first_synthesis.rst`).
@@ -58,11 +63,12 @@ cells does not hold: synthesis gives 89,221 cells (`runs/first_synthesis.rst`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
-| `make signoff` | a full `signoff` run on the built files |
+| `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
+| `make signoff` | the flow to GDS, the project's own checks and a full `signoff` run |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
