@@ -58,5 +58,14 @@ Runs
      - 0
      - not run
      - 20,812 with macros
+   * - detailed route (``detailed_route.rst``)
+     - ``8981b27``
+     - detailed route, stopped in its second iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0 (global route)
+     - 33,859 after the first iteration
+     - n/a
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

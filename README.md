@@ -14,8 +14,10 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 The block is **not signed off**. The design is placed (picture above,
 commit `fc9cd84`), and the clock tree and global route are done with
-setup and hold met in the flow's own timing (`8981b27`). Detailed routing,
-the GDS and the whole sign-off run are open.
+setup and hold met in the flow's own timing (`8981b27`). Detailed routing
+was stopped in its second iteration with 18,252 markers, mostly on M2
+(`runs/detailed_route.rst`), so the GDS and the whole sign-off run are
+open.
 
 ## Targets and results
 
@@ -30,9 +32,9 @@ the GDS and the whole sign-off run are open.
 | APB ports | 5 ns | in the constraints, no violation | placement, `fc9cd84` |
 | outline | 3:2, 46% starting utilization | 249.4 x 166.1 um core, 46.1% | floorplan, `fc9cd84` |
 | pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | placement, `fc9cd84` |
-| signal routing | M1 to M7 | set in the flow, not routed yet | |
+| signal routing | M1 to M7 | global route on M2 to M7 with no overflow; detailed route unfinished | detailed route, `8981b27` |
 | SLVT share | at most 28% of cells | 24.1% after placement | placement, `fc9cd84` |
-| static IR drop | at most 2% per rail | not run | |
+| static IR drop | at most 2% per rail | not signed off; a vectorless estimate on the global-routed database gave 13% worst case | global route, `8981b27` |
 | exceptions on register file and ACS | none | none; `signoff` exceptions check passes | early run, `fc9cd84` |
 | throughput, `candidate_cycles` | at most 288 | 235.2 | bench, `27a579e` |
 | five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | bench, `27a579e` |
