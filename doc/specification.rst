@@ -265,6 +265,9 @@ regions by query, never by coordinates typed per instance.
 The power grid has M1 and M2 rails, M5 straps that also cross the macros'
 M4 supply stripes, M6 and M7 straps, and M8 and M9 straps on which the
 block's VDD and VSS pins lie. The chip's M8/M9 mesh lands on these pins.
+The M7, M8 and M9 straps stand every 10.8 um. Over the estimate and
+survivor banks, which are too narrow for the core straps to feed, a
+macro grid puts its own M5, M6 and M7 straps, joined to the M8 straps.
 The static drop limit is 2% of the supply on each rail, with 3 mW for
 each tone bank, 1.5 mW for each survivor bank and 0.8 mW for each estimate
 bank added to the workload's power. Signal routing uses M1 to M7.
