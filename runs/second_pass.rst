@@ -115,3 +115,117 @@ The routed layout (``runs/routed.png``, fill in red at the top left) shows
 the logic packed toward the centre and right and the top-left quarter of
 the core holding fill only; the M2 markers of the router sat in the packed
 region. Spreading the logic over the whole core is work for the next pass.
+
+Whole sign-off runs
+-------------------
+
+Three whole ``signoff run`` passes were made on the incremental build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - verdict
+     - what failed, and the fix
+   * - ``full1``
+     - routed, before the ECO (``c8e05dc`` hooks)
+     - FAIL, 7 passed
+     - setup -35.7 ps and hold -5.3 ps (func), rst_n to the APB reset
+       synchronizer in shift mode (-3.93 ns); 81 crossings with no entry;
+       three unread APB inputs; two shift-mode false paths matching
+       nothing; static drop 2.87%; rtl. The other failures were blanket
+       pending rows with nothing under them. Fixes: the ECO, the crossing
+       and unread-input entries, the reset bound in shift mode.
+   * - ``full2``
+     - after the ECO
+     - stopped after its first group of checks
+     - 43 hold misses in shift mode from ``clk`` to ``pclk`` (worst
+       -218 ps, ``u_apb/request`` into its synchronizer): the shift
+       constraints had lost the ``-hold`` false paths between the two
+       asynchronous clocks. Restored in ``ccd067a``.
+   * - ``full3``
+     - after the ECO (``ccd067a``)
+     - FAIL, 25 passed
+     - exceptions (only its stale pending row; every item passed), ir
+       and rtl open.
+
+The tool's lines of ``full3``::
+
+  FAIL  exceptions   3 of 4 items passed, 822 s
+  OPEN  ir           0 of 2 items passed, 1515 s
+          fail drop/VDD: 2.8749 % (at most 2), 20.1 mV at u_est_bank[0].u_sram/u_macro (119.972, 7.584)
+          fail drop/VSS: 2.6281 % (at most 2), 18.4 mV at u_est_bank[1].u_sram/u_macro (136.052, 7.584)
+  OPEN  rtl          4 of 6 items passed, 1629 s
+          fail registers: 1359 of 15719 registers' next states differ from the RTL
+          fail macros: 41 of 812 macro inputs differ from the RTL
+  SIGNOFF FAIL epdcch_bd (not signed off): 25 passed; failed: exceptions; open: rtl, ir
+
+Static drop
+-----------
+
+In ``full3`` the average drop was 0.9 mV, and only the two estimate banks
+were over the limit (20.1 mV on VDD, 18.4 mV on VSS, with 3.57 mW for each
+bank). The standard cells between them read about 11 mV. An estimate bank
+is 6.08 um wide, so one core M5 strap of each net crossed it. Its current
+then ran along the 0.288 um M6 straps (about 1.3 ohm/um at sign-off's
+resistance) to the nearest M7 strap of its net, up to 6 um away, and the
+M8 straps stood every 21.6 um.
+
+The grid was rebuilt on the ``full3`` database alone (the old straps
+removed, ``pdngen`` run again, the rest unchanged) and sign-off's own
+drop analysis run on it, with its workload power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - as routed (``full3``)
+     - 2.87%
+     - 2.63%
+   * - own M5 straps every 1.08 um over the estimate and survivor banks
+     - 2.03%
+     - 1.61%
+   * - the same, with M8 and M9 every 10.8 um
+     - 1.95%
+     - 1.44%
+   * - the same, with own M6 and M7 straps too, joined to M8
+     - 0.87%
+     - 1.04%
+
+A macro grid with M6 straps alone left the VDD straps of estimate bank 0
+unconnected (``PSM-0069``): no VDD strap of M7 crosses that bank, and the
+core straps on a layer of the macro grid stop at its halo. The last row is
+the grid of ``b590f77`` (``flow/pdn.tcl``). It needs a full rebuild, since
+the grid is laid before placement, so the ``ir`` row left the pending list
+with the clean-checkout run below.
+
+Comparison with the RTL
+-----------------------
+
+The ``rtl`` check proves all 116 outputs and every register's clock and
+reset equal to the RTL, but 1,359 of 15,719 next states and 41 of 812 SRAM
+inputs are not proved (``full3``). Most of the differing registers
+(960 bits of ``u_gather.u_queue`` entries, the word tags) are fed by
+registers that have no partner, which the proof then takes as free: 95 RTL
+and 62 netlist registers have none. These come from synthesis:
+
+* registers that hold a constant are removed (``job_done_tag`` bit 14 is
+  always 1), and equal registers merged (``job_done_tag`` bits 7 to 13
+  against the stream fields they copy);
+* the 2-D array ``ring`` of ``pilot_est`` (four by four 14-bit sums) keeps
+  its bits under other names (``ring[0][56]`` to ``ring[0][111]`` in the
+  netlist, ``ring[2][50]`` and its neighbours in the RTL);
+* the search-space FSM is re-encoded (``state[3]`` to ``state[6]`` in the
+  netlist).
+
+A synthesis that kept every FSM's encoding (``fsm_encoding`` set to
+``none`` on every wire before synthesis), checked alone on its
+synthesized netlist, left 1,307 next states, 95 and 57 registers without a
+partner, and the same 41 SRAM inputs. That change was not kept. The
+``equiv`` check (final against synthesized netlist) and the gate-level
+bench (``gatesim``, synthesized and final netlists) pass, so the final
+netlist matches the synthesized one and runs the bench, but its equality
+with the RTL is not proved, and the item stays open.
