@@ -213,8 +213,9 @@ registers that have no partner, which the proof then takes as free: 95 RTL
 and 62 netlist registers have none. These come from synthesis:
 
 * registers that hold a constant are removed (``job_done_tag`` bit 14 is
-  always 1), and equal registers merged (``job_done_tag`` bits 7 to 13
-  against the stream fields they copy);
+  always 1), and others have no register of their own in the netlist
+  (``job_done_tag`` bits 7 to 9 and 11 to 13, which copy stream fields),
+  as where equal registers are merged;
 * the 2-D array ``ring`` of ``pilot_est`` (four by four 14-bit sums) keeps
   its bits under other names (``ring[0][56]`` to ``ring[0][111]`` in the
   netlist, ``ring[2][50]`` and its neighbours in the RTL);
