@@ -56,13 +56,13 @@ on extracted parasitics, and the project's own scan-shift, four-state,
 SLVT and utilization checks (`make checks`, passing on the final layout,
 each seen failing on a planted bad input).
 
-Open (each in `signoff/pending` with its figure):
+Open (each in `signoff/pending` with its figure, or below):
 
-- `ir`: static drop 2.87% (VDD) and 2.63% (VSS) against 2%, at the SRAM supply pins on the south edge.
-- `rtl`: register correspondence with the RTL breaks where synthesis re-encodes FSMs; equiv and gatesim pass.
-- `exceptions` passed every item in run `full3` and failed only on its now-removed pending row; with that row gone, the whole run would end SIGNOFF OPEN (rtl, ir), which has not been run again.
-- Last whole run `full3` on `ccd067a`: 25 checks pass; exceptions failed only on its stale pending row (since removed); open: rtl, ir. CI was verified on `c8e05dc`, not on the last commit.
-- The clean-checkout `make signoff` was built to the global route only (its detailed route was ended by the out-of-memory killer); the routed figures come from the incremental build.
+- `ir`: the routed layout of `ccd067a` drops 2.87% (VDD) and 2.63% (VSS) against 2%, at the estimate banks. The grid of `b590f77` gives those banks their own M5 to M7 straps and puts M8 and M9 every 10.8 um; with only the grid rebuilt on that layout, sign-off's drop analysis reads 0.87% and 1.04% (`runs/second_pass.rst`, Static drop). A routed layout with this grid comes from the clean-checkout run, not yet finished.
+- `rtl`: 1,359 next states and 41 SRAM inputs are not proved equal to the RTL, because synthesis removes constant registers, merges others, renames 2-D array bits and re-encodes an FSM (`runs/second_pass.rst`, Comparison with the RTL); equiv and gatesim pass.
+- Last whole run `full3` on `ccd067a`: 25 checks pass; exceptions failed only on its stale pending row (since removed); open: rtl, ir.
+- The clean-checkout `make signoff` has not yet run to the end: the last one was ended by the out-of-memory killer in detailed routing, and one from `a36e357` is running. The routed figures above come from the incremental build.
+- CI passed on `e85fd3a`.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports, as `doc/verification.rst` explains. The planned size
