@@ -17,6 +17,7 @@ help:
 	@echo "checks       own scan-shift, four-state, SLVT and utilization checks (checks_placed on the placed design)"
 	@echo "ci           everything that continuous integration runs"
 	@echo "signoff      the whole flow and a full signoff run"
+	@echo "handoff      GDS, LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final layout in build/handoff"
 
 model:
 	$(PYTHON) model/selftest.py

@@ -80,6 +80,7 @@ timing is flat timing (`doc/verification.rst`, Timing).
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
 | `make signoff FLOW_CORES=10` | the flow to GDS (detailed routing takes about 1 h 35 min on 10 threads and 36 GB), the project's own checks and a full `signoff` run |
+| `make handoff` | after the flow: GDS, LEF abstract, Liberty timing views at the slow and fast corners, netlist, SPEF and the `func` and `shift` constraints in `build/handoff` |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
