@@ -13,6 +13,7 @@ export VERILOG_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$
 export VERILOG_INCLUDE_DIRS := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(PROJECT_DIR)/" + name for name in json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 endif
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonical.tcl
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # The flow reads the functional constraints with scan_en and test_mode left free, so that hold repair sees the shift paths.
 export FLOW_TEST_PINS_FREE = 1

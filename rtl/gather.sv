@@ -90,6 +90,7 @@ module gather (
   logic        table_start;
   logic [2:0]  search_carrier;
   logic [3:0]  search_subframe;
+  logic [2:0]  done_frame;
   logic [4:0]  search_shift;
   logic [19:0] search_csi;
   logic        search_decodes;
@@ -156,11 +157,13 @@ module gather (
     end
   end
 
+  assign job_done_tag = {2'b01, search_carrier, search_subframe, done_frame, 4'b0};
+
   always_ff @(posedge clk) begin
     if ((phase == IDLE) && stream_end) begin
       search_carrier <= stream_carrier;
       search_subframe <= stream_subframe;
-      job_done_tag <= {2'b01, stream_carrier, stream_subframe, stream_frame, 4'b0};
+      done_frame <= stream_frame;
       job_done_status <= {stream_errors, 6'b0, 9'b0, stream_beats};
     end
     if (search_start) begin

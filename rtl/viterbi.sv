@@ -130,28 +130,50 @@ module viterbi (
 
   logic             scan_q;
   logic [3:0]       scan_index_q;
-  logic [3:0][15:0] candidate_q;
+  logic [3:0]       candidate_index_q;
+  logic [3:0][9:0]  candidate_metric_q;
+  logic [3:0][15:0] candidate;
   logic             candidate_valid_q;
   logic             candidate_first_q;
   logic             candidate_last_q;
-  logic [1:0][15:0] pair_q;
+  logic [1:0][15:0] pair_next;
+  logic [3:0]       pair_index_q;
+  logic [1:0]       pair_low_q;
+  logic [1:0][9:0]  pair_metric_q;
+  logic [1:0][15:0] pair;
   logic             pair_valid_q;
   logic             pair_first_q;
   logic             pair_last_q;
   logic [15:0]      group_best;
   logic [15:0]      best_q;
 
-  assign group_best = pick(pair_q[0], pair_q[1]);
+  // the state number of each candidate is its position, so only the metrics are stored
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = {candidate_index_q, 2'(i), candidate_metric_q[i]};
+    end
+    pair_next[0] = pick(candidate[0], candidate[1]);
+    pair_next[1] = pick(candidate[2], candidate[3]);
+    for (int j = 0; j < 2; j++) begin
+      pair[j] = {pair_index_q, 1'(j), pair_low_q[j], pair_metric_q[j]};
+    end
+  end
+
+  assign group_best = pick(pair[0], pair[1]);
 
   always_ff @(posedge clk) begin
     if (scan_q) begin
+      candidate_index_q <= scan_index_q;
       for (int i = 0; i < 4; i++) begin
-        candidate_q[i] <= {scan_index_q, 2'(i), path_metric[{scan_index_q, 2'(i)}]};
+        candidate_metric_q[i] <= path_metric[{scan_index_q, 2'(i)}];
       end
     end
     if (candidate_valid_q) begin
-      pair_q[0] <= pick(candidate_q[0], candidate_q[1]);
-      pair_q[1] <= pick(candidate_q[2], candidate_q[3]);
+      pair_index_q <= candidate_index_q;
+      for (int j = 0; j < 2; j++) begin
+        pair_low_q[j] <= pair_next[j][10];
+        pair_metric_q[j] <= pair_next[j][9:0];
+      end
     end
     if (pair_valid_q) begin
       best_q <= pair_first_q ? group_best : pick(best_q, group_best);
