@@ -28,3 +28,36 @@ aspect, core margin 2 um), read from the floorplan database
      - 249.426 x 166.050 um at (2.052, 2.160), 41,417 um2
    * - starting utilization
      - 46.1% (standard cells and the eight SRAM macros against the core)
+
+Changes after the freeze
+------------------------
+
+One change, at ``c70f377``, for the ``rtl`` check of sign-off run
+``full3`` (1,359 of 15,719 next states and 41 SRAM inputs not proved
+equal to the RTL; ``second_pass.rst``, Comparison with the RTL). Besides
+the synthesis hook that maps register arrays before optimisation and keeps
+the FSM encodings (``flow/synth_canonical.tcl``), six register bits that
+only ever hold 1 were taken out of the RTL. Synthesis ties such an
+unreset register to 1, while the check starts it at 0, so it can never be
+paired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - before
+     - after
+   * - ``gather``
+     - ``job_done_tag`` registered whole, bit 14 always 1, bits 13 to 7
+       equal to ``search_carrier`` and ``search_subframe``
+     - only the frame field is registered (``done_frame``), the rest is
+       wired from the search registers and constants
+   * - ``viterbi``
+     - ``candidate_q`` and ``pair_q`` hold each candidate's full state
+       number, whose low bits are its fixed position (bits 26, 43, 58
+       and 59 of ``candidate_q`` and 27 of ``pair_q`` always 1)
+     - one shared index a stage, the metrics, and the one bit a pair
+       picks; the position bits are wired
+
+Neither change alters a port or a cycle. In synthesis-only trials the
+check passed all its items on the changed RTL.
