@@ -59,5 +59,7 @@ paired:
      - one shared index a stage, the metrics, and the one bit a pair
        picks; the position bits are wired
 
-Neither change alters a port or a cycle. In synthesis-only trials the
-check passed all its items on the changed RTL.
+Neither change alters a port or a cycle. In a synthesis-only trial on the
+changed RTL, with this hook and every register also marked to keep, the
+check passed all its items. The hook as committed gave the same figures
+as that trial on the old RTL, apart from the six constant bits.
