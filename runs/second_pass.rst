@@ -222,11 +222,42 @@ and 62 netlist registers have none. These come from synthesis:
 * the search-space FSM is re-encoded (``state[3]`` to ``state[6]`` in the
   netlist).
 
-A synthesis that kept every FSM's encoding (``fsm_encoding`` set to
-``none`` on every wire before synthesis), checked alone on its
-synthesized netlist, left 1,307 next states, 95 and 57 registers without a
-partner, and the same 41 SRAM inputs. That change was not kept. The
-``equiv`` check (final against synthesized netlist) and the gate-level
-bench (``gatesim``, synthesized and final netlists) pass, so the final
-netlist matches the synthesized one and runs the bench, but its equality
-with the RTL is not proved, and the item stays open.
+Synthesis-only trials, each judged by the ``rtl`` check alone on its
+synthesized netlist, separated the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - next states not proved
+     - registers without partner (RTL / netlist)
+     - SRAM inputs not proved
+   * - as in ``full3``
+     - 1,359
+     - 95 / 62
+     - 41
+   * - FSM encodings kept
+     - 1,307
+     - 95 / 57
+     - 41
+   * - arrays mapped to registers before synthesis, FSM encodings kept
+     - 0
+     - 6 / 0
+     - 0
+   * - the same on the RTL without the six always-1 bits, every register
+       also marked to keep
+     - 0
+     - 0 / 0
+     - 0
+
+The front end stores each unpacked array as a memory, and synthesis then
+widens and regroups its words (``ring`` became two 112-bit words), while
+the check maps each array straight to flip-flops, so bits were paired
+with the wrong partners. The six bits left in the third trial hold 1
+from their first load, and synthesis ties them to 1 while the check
+starts an unreset register at 0. ``c70f377`` adds the hook
+(``flow/synth_canonical.tcl``: ``memory_collect``, ``memory_map`` and
+``fsm_encoding`` set to ``none`` before synthesis) and takes the six bits
+out of the RTL (``runs/rtl_freeze.rst``). The hook alone gave 88,977
+cells against 89,221 (area 17,974 against 18,001 um2); the keep marks of
+the last trial added 348 cells and were not kept.
