@@ -209,7 +209,7 @@ The ``rtl`` check proves all 116 outputs and every register's clock and
 reset equal to the RTL, but 1,359 of 15,719 next states and 41 of 812 SRAM
 inputs are not proved (``full3``). Most of the differing registers
 (960 bits of ``u_gather.u_queue`` entries, the word tags) are fed by
-registers that have no partner, which the proof then takes as free: 95 RTL
+registers that have no partner, which the proof then takes as free: 96 RTL
 and 62 netlist registers have none. These come from synthesis:
 
 * registers that hold a constant are removed (``job_done_tag`` bit 14 is
@@ -234,7 +234,7 @@ synthesized netlist, separated the causes:
      - SRAM inputs not proved
    * - as in ``full3``
      - 1,359
-     - 95 / 62
+     - 96 / 62
      - 41
    * - FSM encodings kept
      - 1,307
