@@ -18,7 +18,7 @@ set ::eco_hold_margin 3
 set eco_hold_margin $::eco_hold_margin
 set eco_hold_setup_guard 30
 set block [ord::get_db_block]
-set db [ord::get_db]
+set ::db [ord::get_db]
 
 # extract_parasitics drops the router's patches from the database it runs on (a first try lost 12 M2 patches from
 # the GDS), so the routed database is extracted in a child session and only its SPEF is read here
