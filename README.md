@@ -61,7 +61,7 @@ Open (each in `signoff/pending` with its figure, or below):
 - `ir`: the routed layout of `ccd067a` drops 2.87% (VDD) and 2.63% (VSS) against 2%, at the estimate banks. The grid of `b590f77` gives those banks their own M5 to M7 straps and puts M8 and M9 every 10.8 um; with only the grid rebuilt on that layout, sign-off's drop analysis reads 0.87% and 1.04% (`runs/second_pass.rst`, Static drop). A routed layout with this grid comes from the clean-checkout run, not yet finished.
 - `rtl`: 1,359 next states and 41 SRAM inputs were not proved equal to the RTL in `full3`, because synthesis regrouped register arrays under other names, re-encoded an FSM and tied six always-1 register bits to a constant (`runs/second_pass.rst`, Comparison with the RTL). `c70f377` maps the arrays before synthesis, keeps the FSM encodings and removes those six bits from the RTL (`runs/rtl_freeze.rst`); the bench passes on the changed RTL, and a synthesis-only trial of the check passed. A routed layout of it comes from the second clean-checkout run, not yet finished, so the row has left `signoff/pending` ahead of that run.
 - Last whole run `full3` on `ccd067a`: 25 checks pass; exceptions failed only on its stale pending row (since removed); open: rtl, ir.
-- Clean-checkout runs: the one from `a36e357` (new grid, old synthesis) was stopped by hand in detailed routing, since two detailed routes do not fit in the machine's memory; the one from `c70f377` (new grid and the rtl fix) is running. The routed figures above come from the incremental build.
+- Clean-checkout runs: the one from `a36e357` (new grid, old synthesis) was stopped by hand in detailed routing, since two detailed routes do not fit in the machine's memory. The one from `c70f377` (new grid and the rtl fix) routed with 0 markers after 8 iterations (592,733 um, 976,328 vias), but the routing step then stopped in the ECO hook, which had never run inside the ORFS routing step before (a variable its procedures share was local there); the route was lost with it. `1ba67c3` fixes the hook, and the same checkout is routing again from its global route. The routed figures above come from the incremental build.
 - CI passed on `e85fd3a`.
 
 Three mutants survive; each changes nothing that the specification
