@@ -63,3 +63,13 @@ Neither change alters a port or a cycle. In a synthesis-only trial on the
 changed RTL, with this hook and every register also marked to keep, the
 check passed all its items. The hook as committed gave the same figures
 as that trial on the old RTL, apart from the six constant bits.
+
+The change made the synthesized area 17,973 um2 against 18,001, so the
+same 46% gives a slightly smaller outline (floorplan of the clean run
+from ``c70f377``, ``2_1_floorplan.log``)::
+
+  [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 253.342 170.236 ) um
+  [INFO IFP-0101] Core BBox: (  2.052  2.160 ) ( 251.316 168.210 ) um
+  [INFO IFP-0102] Core area:                        41390.287 um^2
+
+Die 253.342 x 170.236 um (43,127.3 um2), core 249.264 x 166.050 um.
