@@ -72,4 +72,4 @@ from ``c70f377``, ``2_1_floorplan.log``)::
   [INFO IFP-0101] Core BBox: (  2.052  2.160 ) ( 251.316 168.210 ) um
   [INFO IFP-0102] Core area:                        41390.287 um^2
 
-Die 253.342 x 170.236 um (43,127.3 um2), core 249.264 x 166.050 um.
+Die 253.342 x 170.236 um (43,127.9 um2), core 249.264 x 166.050 um.
