@@ -261,3 +261,79 @@ starts an unreset register at 0. ``c70f377`` adds the hook
 out of the RTL (``runs/rtl_freeze.rst``). The hook alone gave 88,977
 cells against 89,221 (area 17,974 against 18,001 um2); the keep marks of
 the last trial added 348 cells and were not kept.
+
+Clean-checkout run
+------------------
+
+Run ``clean2``: a clean clone of ``c70f377`` (the new grid, the
+synthesis hook and the RTL change) in an empty build folder, built with
+``make cts`` (5 threads) and the global route (4 threads), then
+``make signoff``. Its first routing step (10 threads) routed clean but
+stopped in the ECO hook, which had not run inside the ORFS routing step
+before: ORFS sources a hook inside a procedure, so the database handle
+that the hook's own procedures read was local. ``1ba67c3`` makes it
+global. The checkout was updated to that commit (the hook and records
+only) and ``make signoff FLOW_CORES=12`` resumed from the global route.
+The same hook, sourced inside a procedure on the routed database of the
+incremental build, gave the same 16 faster and 27 slower cells as before.
+A clean clone of ``a36e357`` (new grid, old synthesis) was stopped by hand
+in its detailed route, since two detailed routes do not fit in the
+machine's 47 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 88,931 cells, 17,973 um2
+   * - floorplan
+     - die 253.342 x 170.236 um, 46.07% utilization
+   * - tree
+     - setup -3.7 ps, hold -1.8 ps (fast) after repair
+   * - global route
+     - 0 overflow; setup +2.7 ps, hold +5.0 ps (fast)
+   * - detailed route
+     - 0 markers after 8 iterations (25,573, 3,408, 2,043, 43, 7, 4, 4,
+       0); 592,733 um, 976,328 vias; the step took 1 h 22 min with the
+       ECO on 12 threads, 38.6 GB
+   * - ECO
+     - setup +16.5 ps before it; 0 cells faster, 80 slower; 4 hold
+       endpoints still short of its 3 ps margin with no slower flavour
+       left
+   * - final report
+     - setup +16.5 ps (slow); hold -7.2 ps (fast), +13.6 ps (slow)
+
+The ECO's tool lines::
+
+  [INFO FLW-0951] hold round 0: 90 endpoints short of 3 ps, 70 cells slower
+  [INFO FLW-0951] hold round 1: 12 endpoints short of 3 ps, 9 cells slower
+  [INFO FLW-0951] hold round 2: 5 endpoints short of 3 ps, 1 cells slower
+  [INFO FLW-0951] hold round 3: 4 endpoints short of 3 ps, 0 cells slower
+  [INFO FLW-0952] threshold-voltage ECO: 0 cells made faster, 80 slower; routing unchanged
+
+Own checks (``make checks``, run by ``make signoff``)::
+
+  PASS scan_shift: 9 chains, 12852 scan flops, every chain shifts its expected length and is held low by scan_en
+  PASS four_state: no control output is unknown from the second clock edge after the resets fall
+  PASS slvt_share: SLVT 19.59% of 92049 cells, limit 28%
+  PASS utilization: 46.07% at floorplan, target 46.0% within 0.5%, 48.17% in 6_final
+
+Sign-off's lines for the checks that failed::
+
+  FAIL  electrical   11 of 13 items passed, 202 s
+          fail slew/func/SS: 1 pins over; worst u_gather/job_rnti[55]$_DFFE_PP_/SI 0.3239 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed, 203 s
+          fail hold/func/FF: -0.007036 ns (at least 0), tone_data[9] to u_tone_in/capture_data[9]$_DFF_P_/D; 2 of 26831 endpoints miss, by 0.01113 ns in all
+  FAIL  clocks       14 of 16 items passed, 474 s
+          fail slew/func/TT: 63.733 ps (at most 60), u_pilot/estimate_shift[3][10]$_DFF_P_/CLK; 1 of 12856 pins over
+
+Each has the same item in shift mode. The two hold misses are tone
+inputs, whose paths already hold a hold buffer and the input buffer in
+the slowest flavour, so a threshold-voltage ECO cannot mend them. All
+three need cells added or resized on the routed database, which this
+pass has not done: they stand in ``signoff/pending``. The new grid passed
+``ir``, and with the synthesis hook and the RTL change ``rtl`` passed all
+its items (5 of 42,481 points rest on the random cycles). ``drc``,
+``lvs``, ``routing``, ``gatesim``, ``equiv``, ``crossings`` and
+``power`` passed as well.
