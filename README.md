@@ -12,62 +12,70 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. It is routed with no router marker and
-taken to GDS, and a whole `signoff` run has been made on it in both modes
-(`func` and `shift`); what it still misses is listed in `signoff/pending`
-and below. Figures are from commit `ccd067a` (`runs/second_pass.rst`,
-sign-off run `full3`) unless a row names another run. The RTL is frozen at
-`27a579e` (`runs/rtl_freeze.rst`).
+The block is **not signed off**. A clean checkout of `c70f377`, resumed at
+`1ba67c3` after a fix to the routing step's ECO hook, was taken through
+`make signoff` to GDS and a whole `signoff` run in both modes (`func`
+and `shift`), run `clean2` (`runs/second_pass.rst`, Clean-checkout run).
+It ends SIGNOFF FAIL with 26 checks passing and three failing, each by
+one or two pins, all listed in `signoff/pending`: hold at two tone inputs
+(-7.0 ps at FF), one data slew (0.3239 ns against 0.32) and one clock slew
+(63.7 ps at TT against 60). Figures are from that run unless a row names
+another. The RTL was frozen at `27a579e` and changed once since, at
+`c70f377`, with its reason (`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at SS, TT and FF (slack check passes; flow's final step: +10.0 ps at SS) | sign-off `full3`, `ccd067a` |
-| hold at every corner, both modes | >= 0 | met in both modes at every corner (slack check passes; flow's final step: +3.1 ps at FF) | sign-off `full3`, `ccd067a` |
-| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `full3`, `ccd067a` |
-| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `signoff` sdc check passes | sign-off `full3`, `ccd067a` |
-| tone port | 660 ps in and out | in the constraints; timed in the slack check | sign-off `full3`, `ccd067a` |
-| result port | 460 ps | in the constraints; timed in the slack check | sign-off `full3`, `ccd067a` |
-| APB ports | 5 ns | in the constraints; timed in the slack check | sign-off `full3`, `ccd067a` |
-| outline | 3:2, 46% starting utilization | die 253.5 x 170.4 um, core 249.4 x 166.1 um, 46.1% | floorplan, `runs/rtl_freeze.rst` |
-| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | placement, `fc9cd84` |
-| signal routing | M1 to M7 | routed on M2 to M7, 0 router markers, 590,668 um | detailed route, `4b54fcd` |
-| SLVT share | at most 28% of cells | 22.77% (`make checks` on the final layout) | final, `ccd067a` |
-| static IR drop | at most 2% per rail | 2.87% on VDD, 2.63% on VSS: missed (open) | sign-off `full3`, `ccd067a` |
-| power | reported | power check passes (figure in runs/signoff.csv) | sign-off `full3`, `ccd067a` |
-| exceptions on register file and ACS | none | none | sign-off `full3`, `ccd067a` |
-| throughput, `candidate_cycles` | at most 288 | 235.2 | bench, `27a579e` |
-| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | bench, `27a579e` |
-| bench on the RTL | 12 runs pass | 12 of 12 | bench, `27a579e` |
-| coverage | 90% lines and branches | 99.9% lines, 99.4% branches | coverage, `1d8c8ac` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants, `098e477` |
-| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,859 flops, flushed by `scan_shift` on the final netlist | final, `ccd067a` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at SS, TT and FF; worst setup +16.5 ps (func, SS) | sign-off `clean2`, `1ba67c3` |
+| hold at every corner, both modes | >= 0 | missed at FF by 7.0 ps at `tone_data[9]` and 4.1 ps at `tone_data[7]` (open); +13.8 ps at SS | sign-off `clean2`, `1ba67c3` |
+| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `clean2`, `1ba67c3` |
+| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `signoff` sdc check passes | sign-off `clean2`, `1ba67c3` |
+| tone port | 660 ps in and out | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
+| result port | 460 ps | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
+| APB ports | 5 ns | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
+| slew, clock and data | sign-off's limits | one clock pin at 63.7 ps (TT, limit 60) and one scan input at 0.3239 ns (SS, limit 0.32): missed (open) | sign-off `clean2`, `1ba67c3` |
+| outline | 3:2, 46% starting utilization | die 253.342 x 170.236 um, core 249.264 x 166.050 um, 46.07% | floorplan, `runs/rtl_freeze.rst` |
+| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | placement, `c70f377` |
+| signal routing | M1 to M7 | routed on M2 to M7, 0 router markers, 592,733 um; `routing`, `drc` and `lvs` pass | sign-off `clean2`, `1ba67c3` |
+| SLVT share | at most 28% of cells | 19.59% (`make checks` on the final layout) | final, `1ba67c3` |
+| static IR drop | at most 2% per rail | 0.67% on VDD, 0.67% on VSS | sign-off `clean2`, `1ba67c3` |
+| power | reported | 57.77 mW (workload, TT) | sign-off `clean2`, `1ba67c3` |
+| exceptions on register file and ACS | none | none | sign-off `clean2`, `1ba67c3` |
+| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean2`, `1ba67c3` |
+| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean2`, `1ba67c3` |
+| bench on the RTL | 12 runs pass | every run passes (bench check, 16 of 16 items) | sign-off `clean2`, `1ba67c3` |
+| equality with the RTL | proved | `rtl` passes; 5 of 42,481 points rest on random cycles | sign-off `clean2`, `1ba67c3` |
+| coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean2`, `1ba67c3` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean2`, `1ba67c3` |
+| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | final, `1ba67c3` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the whole RTL at full size, frozen (`runs/rtl_freeze.rst`), the
-self-checking testbench with all twelve runs passing, mutants and
-coverage above their bars, constraints for the `func` and `shift` modes,
-the flow to GDS with scan chains reordered by clock leaf after the tree,
-detailed routing with no marker, the routing step's threshold-voltage ECO
-on extracted parasitics, and the project's own scan-shift, four-state,
-SLVT and utilization checks (`make checks`, passing on the final layout,
-each seen failing on a planted bad input).
+self-checking testbench, mutants and coverage above their bars,
+constraints for the `func` and `shift` modes, the flow to GDS from a
+clean checkout with scan chains reordered by clock leaf after the tree,
+detailed routing with no marker, the routing step's threshold-voltage ECO,
+the power grid (static drop 0.67%), equality with the RTL, DRC and LVS,
+the hand-off views (`make handoff`), and the project's own scan-shift,
+four-state, SLVT and utilization checks (`make checks`, passing on the
+final layout, each seen failing on a planted bad input).
 
-Open (each in `signoff/pending` with its figure, or below):
+Open (each in `signoff/pending` with its figure):
 
-- `ir`: the routed layout of `ccd067a` drops 2.87% (VDD) and 2.63% (VSS) against 2%, at the estimate banks. The grid of `b590f77` gives those banks their own M5 to M7 straps and puts M8 and M9 every 10.8 um; with only the grid rebuilt on that layout, sign-off's drop analysis reads 0.87% and 1.04% (`runs/second_pass.rst`, Static drop). A routed layout with this grid comes from the clean-checkout run, not yet finished.
-- `rtl`: 1,359 next states and 41 SRAM inputs were not proved equal to the RTL in `full3`, because synthesis regrouped register arrays under other names, re-encoded an FSM and tied six always-1 register bits to a constant (`runs/second_pass.rst`, Comparison with the RTL). `c70f377` maps the arrays before synthesis, keeps the FSM encodings and removes those six bits from the RTL (`runs/rtl_freeze.rst`); the bench passes on the changed RTL, and a synthesis-only trial of the check passed. A routed layout of it comes from the second clean-checkout run, not yet finished, so the row has left `signoff/pending` ahead of that run.
-- Last whole run `full3` on `ccd067a`: 25 checks pass; exceptions failed only on its stale pending row (since removed); open: rtl, ir.
-- Clean-checkout runs: the one from `a36e357` (new grid, old synthesis) was stopped by hand in detailed routing, since two detailed routes do not fit in the machine's memory. The one from `c70f377` (new grid and the rtl fix) routed with 0 markers after 8 iterations (592,733 um, 976,328 vias), but the routing step then stopped in the ECO hook, which had never run inside the ORFS routing step before (a variable its procedures share was local there); the route was lost with it. `1ba67c3` fixes the hook, and the same checkout is routing again from its global route. The routed figures above come from the incremental build.
-- CI passed on `e85fd3a`.
+- `slack`: hold at FF, -7.0 ps at `tone_data[9]` and -4.1 ps at `tone_data[7]`, in both modes. Their hold buffers are already the slowest flavour, so this needs a routed ECO that adds or swaps cells.
+- `electrical`: one scan input (`u_gather/job_rnti[55]` SI) at 0.3239 ns against 0.32 at SS.
+- `clocks`: one clock pin (`u_pilot/estimate_shift[3][10]`) at 63.7 ps against 60 at TT.
+- The placement fills the core unevenly: the top-left quarter holds fill only (`runs/routed.png`).
+- `make handoff` was run on the incremental build only, not on run `clean2`.
+- CI passed on `7ccdc3f`, whose code, flow and tests are those of `c70f377`. It has not been run on `1ba67c3`, which changes only the ECO hook that CI does not run.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports, as `doc/verification.rst` explains. The planned size
-of about 50,000 cells does not hold: synthesis gives 89,221 cells
-(`runs/first_synthesis.rst`). The design is one flat level, so sign-off's
+of about 50,000 cells does not hold: synthesis gives 88,931 cells in run
+`clean2` (89,221 at the first synthesis, `runs/first_synthesis.rst`). The design is one flat level, so sign-off's
 timing is flat timing (`doc/verification.rst`, Timing).
 
 ## Using the repository
