@@ -103,5 +103,41 @@ Runs
      - 0
      - 0 markers
      - 19,939 with macros
+   * - grid trials on the ``full3`` database (``second_pass.rst``, Static drop)
+     - ``b590f77``
+     - power grid rebuilt, drop analysis only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - drop 0.87% VDD, 1.04% VSS (was 2.87%, 2.63%)
+   * - rtl trials, synthesis only (``second_pass.rst``, Comparison with the RTL)
+     - ``c70f377``
+     - synthesis, ``rtl`` check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 next states unproved (was 1,359)
+   * - clean checkout ``clean2``, first routing step
+     - ``c70f377``
+     - detailed route, stopped in the ECO hook
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 markers
+     - 592,733 um of wire; database lost
+   * - clean checkout ``clean2`` (``second_pass.rst``, Clean-checkout run)
+     - ``1ba67c3``
+     - GDS and whole sign-off (FAIL: slack, clocks, electrical)
+     - +16.5
+     - 0
+     - -7.0 (fast), +13.8 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,319 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
