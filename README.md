@@ -59,7 +59,7 @@ constraints for the `func` and `shift` modes, the flow to GDS from a
 clean checkout with scan chains reordered by clock leaf after the tree,
 detailed routing with no marker, the routing step's threshold-voltage ECO,
 the power grid (static drop 0.67%), equality with the RTL, DRC and LVS,
-the hand-off views (`make handoff`), and the project's own scan-shift,
+the hand-off views (`make handoff`, run in the `clean2` checkout: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC), and the project's own scan-shift,
 four-state, SLVT and utilization checks (`make checks`, passing on the
 final layout, each seen failing on a planted bad input).
 
@@ -69,7 +69,6 @@ Open (each in `signoff/pending` with its figure):
 - `electrical`: one scan input (`u_gather/job_rnti[55]` SI) at 0.3239 ns against 0.32 at SS.
 - `clocks`: one clock pin (`u_pilot/estimate_shift[3][10]`) at 63.7 ps against 60 at TT.
 - The placement fills the core unevenly: the top-left quarter holds fill only (`runs/routed.png`).
-- `make handoff` was run on the incremental build only, not on run `clean2`.
 - CI passed on `7ccdc3f`, whose code, flow and tests are those of `c70f377`. It has not been run on `1ba67c3`, which changes only the ECO hook that CI does not run.
 
 Three mutants survive; each changes nothing that the specification
