@@ -69,7 +69,7 @@ Open (each in `signoff/pending` with its figure):
 - `electrical`: one scan input (`u_gather/job_rnti[55]` SI) at 0.3239 ns against 0.32 at SS.
 - `clocks`: one clock pin (`u_pilot/estimate_shift[3][10]`) at 63.7 ps against 60 at TT.
 - The placement fills the core unevenly: the top-left quarter holds fill only (`runs/routed.png`).
-- CI passed on `7ccdc3f`, whose code, flow and tests are those of `c70f377`. It has not been run on `1ba67c3`, which changes only the ECO hook that CI does not run.
+- CI passed on `c4a0dd5` (code, flow and tests as in `1ba67c3`); later commits change records only.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports, as `doc/verification.rst` explains. The planned size
