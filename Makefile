@@ -34,8 +34,10 @@ cases_check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j 4
 
+# the mutants take most of the time in CI, so they get most of the cores while the flow places the design beside them
+MUTANT_JOBS ?= 10
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j $(MUTANT_JOBS)
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
@@ -46,9 +48,10 @@ ci: model cases_check
 	$(MAKE) -j2 early checks_placed
 	$(MAKE) checks_fails_placed
 
-# both run even when the first fails
+# both run even when the first fails; SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 signoff: signoff_flow
 	status=0; \
 	$(MAKE) checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -77,6 +77,18 @@ if {$flow_copy} {
     set_output_delay 0 {*}$apb_arrival [get_ports {scan_out[8]}]
 }
 
+# Flow only: every port input is repaired for hold against an input delay FLOW_PORT_HOLD_MARGIN earlier than the
+# specification's. The port registers are clocked up to 46 ps after the mean arrival that the budgets count from,
+# and the step from estimated to extracted parasitics took 18 ps from such a path (tone_data[9], run clean2).
+if {$flow_copy} {
+    set port_hold_margin $::env(FLOW_PORT_HOLD_MARGIN)
+    set_input_delay {*}$core_arrival -min -$port_hold_margin $tone_inputs
+    set_input_delay {*}$core_arrival -min -$port_hold_margin [get_ports res_ready]
+    set_input_delay {*}$apb_arrival -min -$port_hold_margin $apb_inputs
+    set_input_delay {*}$core_arrival -min -$port_hold_margin [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay {*}$apb_arrival -min -$port_hold_margin [get_ports {scan_in[8]}]
+}
+
 # raw resets
 set_input_delay 0 {*}$core_arrival [get_ports rst_n]
 set_input_delay 0 {*}$apb_arrival [get_ports presetn]

@@ -55,7 +55,9 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.55
+# At 0.55 the cells filled three quarters of the free area and left the top-left quarter of the core empty. At 0.45
+# they cover it, and global route had 2.1 ps more setup slack with no overflow (runs/closure.rst, Placement density).
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
@@ -72,6 +74,13 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # estimates to extracted parasitics. At 15 ps it was as large as a same-leaf shift step's whole slack (15.2 ps at the
 # fast corner), so every scan input took a buffer string (runs/detailed_route.rst).
 export HOLD_SLACK_MARGIN = 5
+# Electrical repair aims 10% inside the slew and capacitance limits, since a net repaired to its limit on estimated
+# parasitics can leave it once extracted (a scan input at 0.3239 ns against 0.32, run clean2).
+# Port inputs get 10 ps more hold margin in the flow's constraints (constraints/func.sdc). At 20 ps, repair could not
+# reach the target within the tone paths' setup slack at SS and left 1,791 endpoints alone (RSZ-0064).
+export FLOW_PORT_HOLD_MARGIN = 10
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 # The stock reports can hang once the port budgets refer to a register behind a clock gate that an input (scan_en)
 # enables, so each stage from the tree on writes its own summary instead.
 export SKIP_REPORT_METRICS = 1

@@ -1,18 +1,9 @@
-# Timing ECO on the routed database, with parasitics extracted from the routed wires (POST_DETAIL_ROUTE_TCL: it runs
-# in the routing step, after the router and before fill).
-#
-# The repairs up to global route work on estimated parasitics. On the first routed database the extracted ones left
-# four setup endpoints in u_config down to -35.7 ps (a long buffered select net) and fifteen hold endpoints at the
-# SRAM inputs and result slots down to -5.3 ps, all of which the estimates had shown as met; sign-off's own extraction
-# gave the same figures. A detailed route after buffer insertion reroutes the whole block (about 100 minutes), so this
-# stage changes threshold voltages only: the L, R and SL flavour of an ASAP7 cell have the same pins and differ only
-# in their implant layers, so the routing stays as it is.
-#
-# Setup: cells on paths short of the margin at the slow corner step to a faster flavour (R to L, L to SL).
-# Hold: cells on paths short of the margin at either corner step to a slower flavour (SL to L, L to R), one cell a
-# path a round, where the setup slack through the cell keeps a guard above the margin.
+# Routed ECO, run by the routing step as POST_DETAIL_ROUTE_TCL (after the router, before fill), on parasitics
+# extracted from the routed wires. Each step below carries its own reason.
 source [file join [file dirname [info script]] report.tcl]
 
+# Setup is mended down to 5 ps of slack and hold to 3 ps. A hold swap must leave the cell's setup slack 30 ps above
+# the setup margin, so that a slower flavour cannot turn a hold repair into a setup miss.
 set eco_setup_margin 5
 set ::eco_hold_margin 3
 set eco_hold_margin $::eco_hold_margin
@@ -107,10 +98,15 @@ proc eco_try_swap {dbinst stainst master setup_floor} {
 eco_extract
 stage_report 5_2_route_extracted
 
+# Threshold-voltage swaps come first. The repairs up to global route work on estimated parasitics; on the first routed
+# database the extracted ones left four setup endpoints in u_config down to -35.7 ps and fifteen hold endpoints at the
+# SRAM inputs down to -5.3 ps, all shown met by the estimates. The L, R and SL flavours of an ASAP7 cell have the same
+# pins and differ only in their implant layers, so a swap leaves the routing as it is.
+
 set swaps_setup 0
 set swaps_hold 0
 
-# setup
+# Setup: cells on paths short of the margin at the slow corner step to a faster flavour (R to L, L to SL).
 for {set round 0} {$round < 12} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin]
@@ -148,7 +144,8 @@ for {set round 0} {$round < 12} {incr round} {
   }
 }
 
-# hold
+# Hold: on each path short of the margin at either corner, the cell nearest the endpoint that can take it steps to a
+# slower flavour (SL to L, L to R), one cell a path a round.
 for {set round 0} {$round < 12} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_hold_margin]
   if {![llength $ends]} {
@@ -188,5 +185,7 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 utl::info FLW 952 "threshold-voltage ECO: $swaps_setup cells made faster, $swaps_hold slower; routing unchanged"
+
+source [file join [file dirname [info script]] eco_insert.tcl]
 # No summary here: after the swaps this session's worst slack read -494.7 ps where report_checks and the final step's
 # fresh extraction read +10.0 ps, so the figures of record are the final step's (6_final_summary.rpt).

@@ -42,7 +42,12 @@ if {![llength $register_pins]} {
   utl::error FLW 921 "no ungated register leaf found on clk"
 }
 
-# each SRAM joins the leaf net of its nearest register
+# Each SRAM is clocked from the net above the leaf of its nearest register, through a clock buffer of its own beside
+# that leaf's buffer, so that it arrives with the leaf's registers. Hung on the leaf net itself, as before, its 25 fF
+# clock pin joined a BUFx8 leaf that CTS had sized for registers only, and that leaf's edge reached 63.7 ps at TT
+# against the limit of 60 (run clean2, u_est_bank[1] on clknet_leaf_427_clk_regs).
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
 foreach sram_pin $::sram_clock_pins {
   lassign [pin_centre $sram_pin] x y
   set best ""
@@ -56,8 +61,27 @@ foreach sram_pin $::sram_clock_pins {
     }
   }
   set leaf [$best getNet]
-  $sram_pin connect $leaf
-  utl::info FLW 922 "[[$sram_pin getInst] getName] clocked from [$leaf getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from [[$best getInst] getName]"
+  set leaf_driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "NULL" || [[$leaf_driver findITerm A] getNet] eq "NULL"} {
+    utl::error FLW 927 "leaf net [$leaf getName] has no buffer driving it"
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $sram_pin connect $net
+  # the buffer starts beside the leaf buffer, whose input net it shares; the legaliser below finds it a site
+  $buffer setLocation {*}[[$leaf_driver getBBox] xMin] [[$leaf_driver getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  utl::info FLW 928 "[[$sram_pin getInst] getName] clocked by [$buffer getName] from [$parent getName], beside the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
 # shift steps between registers on the same clock leaf, before timing is read and repaired
@@ -69,10 +93,60 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder sizes leaf buffers by its own slew model, which left ordinary leaves at up to 48 ps at TT and
+# 66 ps at SS once extracted (run clean2). Each buffer whose clock sinks see more than 48 ps at the slow corner on
+# these estimates steps up one size, so that the extracted slew keeps a margin under 60 ps at TT.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew_target 48
+set leaf_worst [dict create]
+foreach sink [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set slew [get_property $sink slew_max]
+  if {![string is double -strict $slew]} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {![dict exists $leaf_worst $inst] || [dict get $leaf_worst $inst] < $slew} {
+      dict set leaf_worst $inst $slew
+    }
+  }
+}
+set upsized 0
+dict for {inst slew} $leaf_worst {
+  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  if {$slew > $clock_slew_target && $size >= 0 && $size < [llength $clock_sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+}
+utl::info FLW 929 "$upsized of [dict size $leaf_worst] clock drivers of register and SRAM pins sized up for slew above $clock_slew_target ps at the slow corner"
+estimate_parasitics -placement
 stage_report 4_cts_built
 
 # setup and hold at both corners
 repair_timing_helper
+
+# Hold repair left the tone inputs 2 to 4 ps short of its target in the trials (RSZ-0064), though their paths keep
+# about 100 ps of setup slack at SS. Each port input still short takes a delay cell in front of its register, the
+# smallest that reaches the target while 30 ps of setup slack remain.
+source [file join [file dirname [info script]] hold_cells.tcl]
+set port_inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
+set port_ends [find_timing_paths -path_delay min -from $port_inputs -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max $::env(HOLD_SLACK_MARGIN)]
+set port_pins [dict create]
+foreach path_end $port_ends {
+  set pin [get_property $path_end endpoint]
+  if {![$pin is_top_level_port]} {
+    dict set port_pins [get_full_name $pin] $pin
+  }
+}
+set index 0
+dict for {name pin} $port_pins {
+  hold_cell_insert $pin 0 $::env(HOLD_SLACK_MARGIN) 30 port_$index
+  incr index
+}
+utl::info FLW 932 "$index port inputs took a delay cell"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

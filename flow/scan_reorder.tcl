@@ -1,10 +1,3 @@
-# Chains are reordered once the clock tree is built, so that each shift step joins two registers on the same clock
-# leaf wherever it can. Stitched by place alone, neighbours sat on different gated branches whose fast-corner arrivals
-# spread over 66 ps, and hold repair put about 7,000 buffer strings on the scan inputs (runs/detailed_route.rst).
-# Each chain keeps its registers, its first register (behind scan_in) and its last one (ahead of the scan_out gate,
-# never a synchronizer's first stage); the ones between are taken leaf by leaf, nearest leaf first, and within a
-# leaf nearest register first. The chain report is written again in the new order.
-
 proc scan_place {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -42,6 +35,11 @@ proc scan_sweep_buffers {net} {
   scan_sweep_buffers $input
 }
 
+# Chains are reordered once the clock tree is built, so that each shift step joins two registers on the same clock
+# leaf wherever it can. Stitched by place alone, neighbours sat on different gated branches whose fast-corner arrivals
+# spread over 66 ps, and hold repair put about 7,000 buffer strings on the scan inputs (runs/detailed_route.rst).
+# Each chain keeps its first register (behind scan_in) and its last one (ahead of the scan_out gate, never a
+# synchronizer's first stage); the ones between are taken leaf by leaf, nearest leaf first.
 proc scan_reorder {report_path} {
   set block [ord::get_db_block]
   set stream [open $report_path]

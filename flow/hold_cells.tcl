@@ -1,0 +1,48 @@
+proc hold_cell_slack {pin property} {
+  set slack [get_property $pin $property]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+# Puts a delay cell in front of an endpoint pin: the smallest HB cell whose hold slack (plus offset) reaches target,
+# unless the setup slack at the pin would fall below setup_floor, where the cell before that one stays. Returns the
+# new instance and the endpoint's old net.
+proc hold_cell_insert {pin offset target setup_floor prefix} {
+  set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before [expr {[hold_cell_slack $pin slack_min] + $offset}]
+  set iterm [sta::sta_to_db_pin $pin]
+  set old_net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+  # at the endpoint, so that only the short net behind it is new
+  insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name ${prefix}_hold -net_name ${prefix}_hold_net
+  set new_net [$iterm getNet]
+  set inst NULL
+  foreach other [$new_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+    }
+  }
+  if {$inst eq "NULL" || $new_net eq $old_net} {
+    utl::error FLW 957 "no delay cell was inserted at [get_full_name $pin]"
+  }
+
+  set chosen [lindex $cells 0]
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    if {[hold_cell_slack $pin slack_max] < $setup_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $chosen]
+      break
+    }
+    set chosen $cell
+    if {[hold_cell_slack $pin slack_min] + $offset >= $target} {
+      break
+    }
+  }
+  utl::info FLW 958 "[get_full_name $pin]: hold [format %.1f $before] ps, [$inst getName] ($chosen) gives [format %.1f [expr {[hold_cell_slack $pin slack_min] + $offset}]] ps, setup [format %.1f [hold_cell_slack $pin slack_max]] ps"
+  return [list $inst $old_net]
+}
