@@ -76,9 +76,10 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 5
 # Electrical repair aims 10% inside the slew and capacitance limits, since a net repaired to its limit on estimated
 # parasitics can leave it once extracted (a scan input at 0.3239 ns against 0.32, run clean2).
-# Port inputs get 10 ps more hold margin in the flow's constraints (constraints/func.sdc). At 20 ps, repair could not
-# reach the target within the tone paths' setup slack at SS and left 1,791 endpoints alone (RSZ-0064).
-export FLOW_PORT_HOLD_MARGIN = 10
+# Port inputs get 15 ps more hold margin in the flow's constraints (constraints/func.sdc), for the step to extracted
+# parasitics (18 ps on tone_data[9] in run clean2). Repair_timing alone left 1,791 endpoints at 20 ps (RSZ-0064), so
+# delay cells finish the port inputs after the tree and after global route (flow/hold_cells.tcl).
+export FLOW_PORT_HOLD_MARGIN = 15
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 # The stock reports can hang once the port budgets refer to a register behind a clock gate that an input (scan_en)

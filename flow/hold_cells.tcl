@@ -46,3 +46,24 @@ proc hold_cell_insert {pin offset target setup_floor prefix} {
   utl::info FLW 958 "[get_full_name $pin]: hold [format %.1f $before] ps, [$inst getName] ($chosen) gives [format %.1f [expr {[hold_cell_slack $pin slack_min] + $offset}]] ps, setup [format %.1f [hold_cell_slack $pin slack_max]] ps"
   return [list $inst $old_net]
 }
+
+# Port inputs whose hold slack is below target on this session's timing each take a delay cell. Repair_timing leaves
+# such an endpoint alone when it cannot reach its margin in one step (RSZ-0064), though the tone paths keep about
+# 100 ps of setup slack at SS.
+proc hold_cells_at_ports {target setup_floor prefix} {
+  set inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
+  set pins [dict create]
+  foreach path_end [find_timing_paths -path_delay min -from $inputs -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $target] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  set index 0
+  dict for {name pin} $pins {
+    hold_cell_insert $pin 0 $target $setup_floor ${prefix}_$index
+    incr index
+  }
+  utl::info FLW 932 "$index port inputs took a delay cell"
+}

@@ -127,26 +127,9 @@ stage_report 4_cts_built
 # setup and hold at both corners
 repair_timing_helper
 
-# Hold repair left the tone inputs 2 to 4 ps short of its target in the trials (RSZ-0064), though their paths keep
-# about 100 ps of setup slack at SS. Each port input still short takes a delay cell in front of its register, the
-# smallest that reaches the target while 30 ps of setup slack remain.
+# port inputs that hold repair left short
 source [file join [file dirname [info script]] hold_cells.tcl]
-set port_inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
-set port_ends [find_timing_paths -path_delay min -from $port_inputs -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max $::env(HOLD_SLACK_MARGIN)]
-set port_pins [dict create]
-foreach path_end $port_ends {
-  set pin [get_property $path_end endpoint]
-  if {![$pin is_top_level_port]} {
-    dict set port_pins [get_full_name $pin] $pin
-  }
-}
-set index 0
-dict for {name pin} $port_pins {
-  hold_cell_insert $pin 0 $::env(HOLD_SLACK_MARGIN) 30 port_$index
-  incr index
-}
-utl::info FLW 932 "$index port inputs took a delay cell"
+hold_cells_at_ports $::env(HOLD_SLACK_MARGIN) 30 port
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
