@@ -1,0 +1,453 @@
+Integration
+===========
+
+``epdcch_bd`` is one flat hard macro in ASAP7. It contains about 92,000
+placed cells and eight SRAM macros and has two clocks: ``clk`` at
+983.04 MHz and ``pclk`` at 100 MHz, asynchronous to each other. Signals
+are routed on M2 to M7 inside the block, and the supply is taken from the
+chip's M8 and M9 mesh. The ports and their behaviour are given in the
+interface chapter. This chapter gives what the chip's floorplan, power
+grid, clock tree, timing and test need.
+
+The block is not signed off. The misses of the run that the figures below
+come from are listed under Open items.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout to
+``build/handoff``. It needs the layout of ``make signoff`` and the
+parasitics of its ``signoff`` run, and it does not start the flow again
+when the layout exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``epdcch_bd.gds``
+     - layout, with pin shapes and labels on M4, M5, M8 and M9
+   * - ``epdcch_bd.lef``
+     - abstract: outline, pins, obstructions
+   * - ``epdcch_bd.v``
+     - final netlist, flat, without fill, tap and decap cells
+   * - ``epdcch_bd_pg.v``
+     - the same netlist with ``VDD`` and ``VSS`` connected, for LVS and
+       power-aware simulation
+   * - ``epdcch_bd.spef``
+     - parasitics of sign-off's extraction, matching ``epdcch_bd.v``
+   * - ``epdcch_bd_MODE_CORNER.sdc``
+     - standalone constraints of ``func`` and ``shift`` at SS, TT and FF
+   * - ``epdcch_bd_slow.lib``, ``epdcch_bd_typical.lib``,
+       ``epdcch_bd_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``timing/MODE/CORNER/``
+     - corner reports: ``summary.rpt`` (setup and hold by clock group),
+       ``setup.rpt`` and ``hold.rpt`` (worst paths), ``ports.rpt``
+       (every port against its budget), ``clocks.rpt`` (insertion delay
+       and skew)
+
+The standalone constraints are written out from a session of the final
+layout that reads the committed constraints of the mode, one session for
+each corner. They need no helper script, and they give the same worst
+setup and hold slack, and the same slack at every port, as the committed
+constraints, within 0.5 ps (``make handoff_sdc_check``, which
+``make handoff`` runs). There is one file for each corner because the port
+budgets count from the mean clock arrival at the registers, which the
+files name by its nearest register (see Port budgets), and that register
+is a different one at each corner. The exceptions of the committed
+constraints (``constraints/``) carry their reasons, which the written-out
+files do not.
+
+The corner reports are timed on the netlist, the SPEF and the standalone
+constraints alone, in one session for each mode and corner, with
+on-chip-variation analysis and recovery, removal and clock-gating checks
+enabled, as sign-off times them. The libraries are the kit's NLDM views
+of the corner and the SRAMs' typical views. The Liberty views of the
+block are characterized on the flow's own constraints, in which
+``scan_en`` and ``test_mode`` are free, so they hold the scan arcs as well
+as the functional ones.
+
+``make handoff_lef_check`` holds the abstract to the GDS and to the pin
+sides of the floorplan. ``make handoff_sdc_fails`` and
+``make handoff_lef_fails`` show both checks failing on a changed input.
+
+Shift mode needs one change to the kit's SEQ libraries. With ``scan_en``
+held at 1, OpenSTA loses the rising clock through every clock gate whose
+``CLK`` to ``GCLK`` fall arc carries the condition
+``(ENA) + (!ENA * SE)``, and 8,742 registers are then unclocked. The
+sessions of ``make handoff`` read copies of the SEQ libraries without that
+condition, as sign-off does, and a chip session that times ``shift`` must
+do the same. The ``func`` mode is not affected.
+
+Figures
+-------
+
+The measured figures of this chapter come from run ``clean2`` (sign-off
+run of commit ``1ba67c3``, and the hand-off views of that layout). Those
+that move from run to run stand in this table, which is replaced as a
+whole by the final run's figures. The pin spans, strap positions and chain
+lengths in the sections below are of the same run and are taken again
+from the final run's abstract and scan chain report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - die
+     - 253.342 x 170.236 um
+     - layout
+   * - core
+     - 249.264 x 166.050 um
+     - layout
+   * - ``clk`` insertion delay at SS, min / mean / max
+     - 342.3 / 387.0 / 433.1 ps
+     - ``clocks.rpt``
+   * - ``clk`` insertion delay at TT
+     - 252.7 / 285.6 / 324.0 ps
+     - ``clocks.rpt``
+   * - ``clk`` insertion delay at FF
+     - 199.4 / 228.1 / 262.2 ps
+     - ``clocks.rpt``
+   * - ``clk`` skew at SS / TT / FF
+     - 90.7 / 71.3 / 62.8 ps
+     - ``clocks.rpt``
+   * - ``clk`` at the SRAM clock pins, mean at SS / TT / FF
+     - 415.4 / 306.3 / 245.0 ps
+     - ``clocks.rpt``
+   * - ``pclk`` insertion delay at SS
+     - 143.3 / 149.0 / 159.9 ps
+     - ``clocks.rpt``
+   * - ``pclk`` insertion delay at TT
+     - 104.7 / 109.5 / 117.9 ps
+     - ``clocks.rpt``
+   * - ``pclk`` insertion delay at FF
+     - 83.1 / 87.3 / 94.4 ps
+     - ``clocks.rpt``
+   * - ``pclk`` skew at SS / TT / FF
+     - 16.6 / 13.2 / 11.3 ps
+     - ``clocks.rpt``
+   * - reference pin of ``clk`` budgets at SS
+     - ``u_pilot/u_sequence/x2[23]$_DFFE_PP_/CLK``
+     - ``*_SS.sdc``
+   * - reference pin of ``clk`` budgets at TT
+     - ``u_gather/u_search_space/set_pair[0][17]$_DFFE_PP_/CLK``
+     - ``*_TT.sdc``
+   * - reference pin of ``clk`` budgets at FF
+     - ``u_decoder/u_softbit_rf/g_row[1].g_column[60].value_q[2]$_SDFF_PP0_/CLK``
+     - ``*_FF.sdc``
+   * - reference pin of ``pclk`` budgets at every corner
+     - ``u_apb/apb_prdata[28]$_DFF_P_/CLK``
+     - ``*.sdc``
+   * - worst setup slack, ``func``, SS / TT / FF
+     - 16.5 / 125.5 / 167.9 ps
+     - ``summary.rpt``
+   * - worst hold slack, ``func``, SS / TT / FF
+     - 13.8 / 8.5 / -7.0 ps
+     - ``summary.rpt``
+   * - worst setup slack, ``shift``, SS / TT / FF
+     - 758.7 / 839.1 / 884.0 ps
+     - ``summary.rpt``
+   * - worst hold slack, ``shift``, SS / TT / FF
+     - 13.8 / 8.5 / -7.0 ps
+     - ``summary.rpt``
+   * - power, workload run, TT
+     - 57.77 mW, of which 38.80 mW in the SRAM macros
+     - sign-off
+   * - static drop, VDD / VSS
+     - 0.668 % / 0.666 % (4.67 mV)
+     - sign-off
+
+Clock figures are the latency from the clock port to each register's
+clock pin, midway between its early and late arrival with the 5%
+derates. They are taken over the flip-flops. The SRAM clock pins are given
+apart, since the port budgets do not count from them.
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the lower left corner. Every
+signal pin sits on the outline, 24 nm wide and 84 nm deep. The spans are
+those of run ``clean2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 14 34
+
+   * - ports
+     - edge
+     - layer
+     - count
+     - span
+   * - ``tone_*``
+     - west
+     - M4
+     - 133
+     - y = 90.25 to 110.99 um
+   * - ``res_*``
+     - east
+     - M4
+     - 82
+     - y = 77.29 to 85.07 um
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - east
+     - M4
+     - 83
+     - y = 85.16 to 163.12 um
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - x = 130.67 um
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - 21
+     - x = 15.66 to 250.57 um
+
+The exact shapes are those of the abstract. The tone budget leaves the
+chip less time than any other, so the symbol buffer's path to the west
+edge should be kept short (see Port budgets).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8 and M9 only. Each is a set of straps
+1.6 um wide at a pitch of 10.8 um, with the two nets 5.4 um apart. The
+straps are joined inside the block to its own M7, M6 and M5 grid and to
+the SRAM macros. The positions are those of run ``clean2``, relative to
+the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 22 20 20
+
+   * - net
+     - layer
+     - direction
+     - first strap (lower edge)
+     - count
+     - extent
+   * - ``VDD``
+     - M9
+     - vertical
+     - x = 10.652 um
+     - 23
+     - y = 2.151 to 168.219 um
+   * - ``VSS``
+     - M9
+     - vertical
+     - x = 5.252 um
+     - 23
+     - y = 2.151 to 168.960 um
+   * - ``VDD``
+     - M8
+     - horizontal
+     - y = 10.760 um
+     - 15
+     - x = 2.052 to 251.316 um
+   * - ``VSS``
+     - M8
+     - horizontal
+     - y = 5.360 um
+     - 16
+     - x = 2.052 to 251.316 um
+
+The chip's mesh lands on the block by overlapping these straps on the
+same layer: a chip M9 strap of each net runs over every block M9 strap of
+that net, or the chip's M8 and M9 straps are placed on the block's pitch
+and offsets so that they coincide. Both layers carry nothing else inside
+the outline, so the abstract has no obstruction on them, and chip signals
+may cross the block on M8 and M9 between the straps at the layer's
+spacing.
+
+Halo and routing layers
+-----------------------
+
+M1 to M7 are obstructed over the whole outline, and the block's own
+signal routing ends at M7. M8 and M9 are left to the chip, apart from the
+supply straps above. The block has no placement halo of its own. Chip
+cells should stay at least 2 um from the outline, as the block's core
+does, so that every M4 and M5 pin has its track free to leave the block.
+
+Clocks
+------
+
+``clk`` enters on the north edge and ``pclk`` on the east edge. Each has
+its own tree inside the block, built from the port, and both are
+propagated in every view. The insertion delay and skew at each corner are
+given under Figures. The chip's tree should deliver the edge at the
+``clk`` port earlier than at its own registers by the block's mean
+insertion delay, so that the chip's registers on the tone and result
+paths are clocked with the block's registers, since the port budgets
+count from there. The SRAM macros are clocked later than the mean, which
+concerns the block only.
+
+The Liberty views are written with the clocks' source latency set to
+zero, so their arcs count from the clock port and include the block's own
+tree.
+
+Port budgets
+------------
+
+Each port's budget is its input or output delay in the standalone
+constraints. It counts from the mean arrival of its clock at the block's
+registers, which the constraints express with ``-reference_pin`` on one
+register clock pin of each clock, the one nearest the mean at that
+corner (under Figures). A budget of 660 ps on an input therefore leaves
+the chip 660 ps from the edge at the block's registers to the data at the
+pin, and the block keeps the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 38
+
+   * - ports
+     - clock
+     - ``func``, max / min
+     - ``shift``, max / min
+   * - ``tone_*``
+     - ``clk``
+     - 660 / 0 ps
+     - 4000 / 0 ps
+   * - ``res_*``
+     - ``clk``
+     - 460 / 0 ps
+     - 4000 / 0 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 5000 / 0 ps
+     - 4000 / 0 ps
+   * - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - ``clk``
+     - held at 0
+     - 4000 / 0 ps
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - held at 0
+     - 4000 / 0 ps
+   * - ``rst_n``, ``presetn``
+     - ``clk``, ``pclk``
+     - see Resets
+     - 4000 / 0 ps
+
+In the constraints each output is loaded with 4 fF and each input is
+driven by ``BUFx2_ASAP7_75t_L``. The setup and hold slack of every port at
+every corner is in ``ports.rpt``. ``apb_paddr[1:0]`` and ``apb_pwdata[31]``
+drive nothing, so they have no slack.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous to both clocks. Each is
+synchronized inside the block, so the chip may assert and release them at
+any time, with the clocks running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - minimum length
+     - constraint
+   * - ``rst_n``
+     - 8 ``clk`` and 4 ``pclk`` cycles
+     - ``set_max_delay`` of 1017.25 ps from the port, no hold check
+   * - ``presetn``
+     - 4 ``pclk`` and 8 ``clk`` cycles
+     - ``set_max_delay`` of 1017.25 ps from the port, no hold check
+
+The resets are independent. Either may be asserted alone, and both may
+be asserted together in any order. An APB access to a
+``clk``-domain register is refused with ``apb_pslverr`` until four
+``pclk`` cycles after ``rst_n`` rises, so the chip's boot sequence
+releases ``rst_n`` and waits those cycles before configuring. What each
+reset clears is given in the interface chapter, under Resets.
+
+Test
+----
+
+The block is full scan with nine chains, which never cross a clock
+domain. In ``func``, ``scan_en`` and ``test_mode`` are held at 0. In
+``shift``, both are 1 and both clocks run at 100 MHz. ``test_mode``
+bypasses the four reset synchronizer flops, which are the only flops off
+the chains, and the clock gates take ``scan_en`` as their test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 20 35
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 7
+     - ``scan_in[n]`` to ``scan_out[n]``
+     - ``clk``
+     - 1595 or 1596 each, 12,765 in all
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``pclk``
+     - 87
+
+The order of every chain is in ``scan_chains.txt`` of the flow's reports.
+The chain lengths are those of run ``clean2``. A scan shift simulation
+through every chain passes on the final netlist of that run.
+
+Power and static drop
+---------------------
+
+The workload power is given under Figures. It is the sustained workload
+of the testbench at TT with its own switching activity, and about two
+thirds of it is in the SRAM macros.
+
+The static drop is computed by sign-off on the block alone, with every
+M9 strap held at its rail along its whole length. The SRAM macros are
+taken at 3 mW for each tone bank, 1.5 mW for each survivor bank and
+0.8 mW for each estimate bank. The chip's mesh must therefore hold the
+block's M9 straps at the rail. Its own drop adds to the block's, and the
+specification's 2% is shared between the two levels.
+
+Estimates
+---------
+
+The SRAM models are typical-only. The same view of each SRAM is used at
+SS, TT and FF, with 10% derate on its delays in every timing run, so these
+figures are estimates:
+
+* every path that starts or ends at an SRAM, in the corner reports and in
+  the Liberty views at SS and FF;
+* the SRAM clock-pin latencies under Figures, whose last stage drives the
+  SRAMs' typical input capacitance;
+* the SRAM share of the power figure, and the static drop, which rests on
+  the SRAM powers assumed above.
+
+Open items
+----------
+
+Run ``clean2`` misses three sign-off checks: hold at FF at two tone inputs
+in both modes (``tone_data[9]`` at -7.0 ps and ``tone_data[7]`` at
+-4.1 ps), the data slew at one register's scan input
+(``u_gather/job_rnti[55]``, 0.3239 ns against 0.32 at SS) and the slew at
+one clock pin (``u_pilot/estimate_shift[3][10]``, 63.7 ps against 60 ps
+at TT). The hold misses show in ``summary.rpt``, ``ports.rpt`` and
+``hold.rpt`` at FF.
+
+Not checked
+-----------
+
+* The Liberty views are not compared with the corner reports.
+* The supply-connected netlist has not been through LVS or a power-aware
+  simulation here.
+* The comparison runs in OpenROAD's timer. A standalone OpenSTA session
+  on the hand-off netlist, SPEF and ``epdcch_bd_func_SS.sdc`` gave the same
+  worst slack once (16.5 ps setup, 13.8 ps hold), and the other files were
+  not read there.
+* The abstract is held to the GDS by shapes and labels only, and has not
+  been read by a chip-level router.
+* The chip's side of the port paths and the drop across the chip's mesh
+  are not analysed here.
