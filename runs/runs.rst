@@ -139,5 +139,41 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,319 cells, 43,128 die
+   * - trial ``tree1``, density 0.55, port margin 20 ps (``closure.rst``, Placement density)
+     - working tree on ``fca691d``
+     - global route
+     - +0.3
+     - 0
+     - -20.8 (flow's constraints, with the 20 ps port margin; -27.8 at the tree step, RSZ-0064)
+     - 0
+     - n/a
+     - 19,925
+   * - trial ``tree2``, density 0.45, port margin 20 ps (same record)
+     - working tree on ``fca691d``
+     - global route
+     - +4.8
+     - 0
+     - -13.6 (flow's constraints)
+     - 0
+     - n/a
+     - 19,987
+   * - trial ``tree3``, density 0.45, port margin 10 ps and port delay cells (same record)
+     - working tree equal to ``304db36``
+     - global route
+     - TREE3_SETUP
+     - 0
+     - TREE3_HOLD
+     - 0
+     - n/a
+     - TREE3_AREA
+   * - ECO trial on ``clean2``'s routed database (``closure.rst``, Hold at the tone inputs)
+     - working tree on ``fca691d``
+     - incremental detailed route, stopped at 40% of its first pass
+     - +16.5 before
+     - 0
+     - four tone inputs -7.2 to +2.6, each given an HB2xp67
+     - n/a
+     - 1,015 markers open when stopped
+     - n/a
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

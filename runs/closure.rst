@@ -1,0 +1,209 @@
+Closure of the first pass
+=========================
+
+Run ``clean2`` ended SIGNOFF FAIL on three checks, each by one or two pins:
+hold at two tone inputs at FF, one data slew at a scan input and one clock
+slew at TT (``second_pass.rst``, Clean-checkout run). This record gives the
+cause of each, the change made for it, the trials that decided the changes
+and the clean-checkout run that followed.
+
+Hold at the tone inputs
+-----------------------
+
+The worst path, ``tone_data[9]`` into ``u_tone_in/capture_data[9]`` at FF,
+was read on the global-route database of ``clean2`` with the router's
+estimates and on its final database with the final SPEF, both with the
+flow's constraints (``5_1_grt.sdc``, ``6_final.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at FF, hold
+     - global route (estimates)
+     - final (extracted)
+     - step
+   * - reference register (mean arrival), early
+     - 239.5 ps
+     - 212.7 ps
+     -
+   * - capture register ``capture_data[9]``, late
+     - 294.8 ps
+     - 277.9 ps
+     -
+   * - capture after reference
+     - 55.4 ps
+     - 65.1 ps
+     - +9.8 ps
+   * - data path (port, ``HB4xp67``, ``BUFx2``, wire)
+     - 75.8 ps
+     - 68.6 ps
+     - -7.3 ps
+   * - of which the net into the register's D pin
+     - 14.6 fF, 10.8 ps
+     - 8.5 fF, 6.1 ps
+     - -4.7 ps
+   * - library hold time
+     - 1.6 ps
+     - 2.7 ps
+     - +1.1 ps
+   * - slack
+     - +10.9 ps
+     - -7.2 ps
+     - -18.1 ps
+
+Three things moved together. The capture registers of the tone port sit on
+the ungated register tree, which arrives 34 ps (FF) to 46 ps (SS) after the
+mean arrival that the port budgets count from, and with 5% OCV on both
+clock paths the hold check needs about 70 ps of data delay at FF. That
+offset grew by 9.8 ps once the clock wires were extracted. The router's
+estimate of the input buffer's output net was 6 fF too high, which had
+given the path 4.7 ps of delay that the routed net does not have. The
+5 ps hold margin of the flow covered a third of the 18.1 ps step.
+
+The same window limits the repair. One picosecond of hold delay at FF is
+about 2.5 ps at SS, and the tone paths have about 120 ps of setup slack at
+SS, so a hold target much above the specification's cannot be met without a
+setup miss. A first trial that repaired every port input against an input
+delay 20 ps earlier than the budget's left 1,791 endpoints failing the
+flow's target at the tree step and 27.8 ps short on the worst tone input
+(``RSZ-0064``), since repair_timing leaves an endpoint alone when it cannot
+reach the margin.
+
+The change has three parts. The flow's copy of the constraints starts
+every port input (``tone_*``, ``res_ready``, ``apb_*``, ``scan_in*``) 15 ps
+early (``FLOW_PORT_HOLD_MARGIN``), which sign-off's copy does not see.
+After the tree step's repair, each port input still short of the flow's
+5 ps margin takes one delay cell in front of its register (``HB1xp67`` to
+``HB4xp67``, the smallest that reaches the margin while 30 ps of setup
+slack remain at SS). The global-route step does the same on the router's
+estimates and routes the new nets incrementally.
+
+The trials decided the figures. With a 10 ps margin and cells after the
+tree only (trial ``tree3``), 32 tone inputs took a cell (27 of them
+``HB2xp67``) and the worst hold slack at FF on the flow's constraints went
+from -2.7 ps to +3.2 ps. At global route, though, ``tone_data[101]`` read
+-4.6 ps on the flow's constraints, +5.4 ps against the budget: the router's
+estimates had taken about 10 ps from it, and ``clean2`` had lost another
+18 ps to extraction on such a path. The margin went to 15 ps and the
+global-route step got its own pass (trial ``tree4``, on ``tree3``'s tree).
+
+The routing step also gained a second ECO stage (``flow/eco_insert.tcl``).
+After the threshold-voltage swaps, any register or macro input that still
+misses hold on the extracted parasitics takes a delay cell at its pin, the
+new cells are legalised with every other cell locked, the changed nets lose
+their wires, and the global and detailed routers run incrementally. Tried
+on the routed database of ``clean2``, it found the four tone inputs below
+3 ps and gave each an ``HB2xp67`` (-7.2 ps to +11.8 ps on the session's
+timing, setup slack 73 ps). The detailed route after it did not behave as
+an incremental one: it revisited the whole block, reached 40% of its first
+pass after about 40 minutes on a shared machine with 1,015 markers open,
+and was stopped there. The stage therefore acts only on endpoints that
+actually miss (below 0 ps), as the last resort; the port margin above is
+meant to leave it nothing to do.
+
+Clock slew at the SRAM leaves
+-----------------------------
+
+The failing pin, ``u_pilot/estimate_shift[3][10]``, sits on
+``clknet_leaf_427_clk_regs``, the leaf that the SRAM ``u_est_bank[1]``
+had joined after the tree. The flow holds the SRAM clock pins back from
+the tree builder and hangs each on the leaf of its nearest register, but
+the pin's 25 fF doubled that leaf's load (BUFx8, 33.6 fF in all), and no
+step resized its driver. Read on ``clean2``'s final layout with the TT
+SPEF, the leaves that took an SRAM were the three worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin (run ``clean2``, final)
+     - TT
+     - SS
+   * - ``u_pilot/estimate_shift[3][10]`` (leaf with ``u_est_bank[1]``)
+     - 63.7 ps
+     - 80.4 ps
+   * - ``u_decoder/u_viterbi/survivor_data[26]`` (leaf with ``u_surv_bank[1]``)
+     - 53.1 ps
+     - 70.3 ps
+   * - ``u_pilot/ring[0][54]`` (leaf with ``u_tone_bank[3]``)
+     - 48.6 ps
+     - 66.2 ps
+   * - worst pin on a leaf without an SRAM (``u_decoder/traceback_bank_q``)
+     - 44.8 ps
+     - 50.0 ps
+   * - pins over 60 ps, all on the leaves of SRAMs
+     - 1 of 13,324
+     - 48 of 13,324
+
+Each SRAM now takes a BUFx12 of its own, driven from the net above its
+register's leaf buffer and placed beside it, so that it arrives with that
+leaf and loads no register leaf. After the tree, every buffer whose clock
+sinks see more than 48 ps at the slow corner on the placement estimates is
+sized up one step (BUFx4, BUFx8, BUFx12, BUFx16f): 4 of 2,154 drivers at
+density 0.55 and 16 of 2,171 at 0.45. The specification's limit is 60 ps
+at TT; the slow corner is reported but not bound by it, and its figures
+on the final layout are in the clean-checkout run below.
+
+Data slew at a scan input
+-------------------------
+
+The chains are reordered by clock leaf after the tree, and the tree step
+then repaired timing only. The new shift nets were first repaired for slew
+by the global-route step, on the router's estimates and to the limit
+itself, and one (``u_gather/job_rnti[55]`` scan input) reached 0.3239 ns
+against 0.32 once extracted. Electrical repair now runs at the start of
+the global-route step, on the tree step's database as written, and
+``SLEW_MARGIN`` and ``CAP_MARGIN`` of 10% apply to every repair. A first
+try ran the repair in the tree step's own session, right after the
+reorder, and the tool stopped there with signal 11 in
+``dbModITerm::getParent`` under ``repair_design``; reading the database
+afresh in the next step avoids it.
+
+Placement density
+-----------------
+
+At ``PLACE_DENSITY`` 0.55 the placer packed the cells (40% of the free
+area) into three quarters of the core and left its top-left quarter empty
+(``placed_density_055.png``). At 0.45 the cells cover the core
+(``placed_density_045.png``), with gaps only in the channels between the
+west SRAM banks. The two were compared at global route with the same
+closure changes and a port margin of 20 ps (trials ``tree1`` and
+``tree2``); ``tree3`` is the final setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - density
+     - setup at the tree step (SS)
+     - setup at global route (SS)
+     - wire (global route)
+     - M2 / M3 use
+     - overflow
+   * - ``tree1``
+     - 0.55
+     - -2.6 ps
+     - +0.3 ps
+     - 761,135 um
+     - 46.0% / 32.9%
+     - 0
+   * - ``tree2``
+     - 0.45
+     - +0.7 ps
+     - +4.8 ps
+     - 843,027 um
+     - 53.7% / 37.4%
+     - 0
+   * - ``clean2`` (before the changes)
+     - 0.55
+     - -3.7 ps
+     - +2.7 ps
+     - 758,064 um
+     - 45.3% / 32.0%
+     - 0
+
+The spread placement holds timing better, at 11% more wire, and its port
+registers sit 13.6 ps (FF) and 25.0 ps (SS) from the mean arrival on the
+router's estimates, against a limit of 50.9 ps. M2 carries more wire in
+total but over the whole core, where the packed placement had put all of
+the first route's markers in its dense region. Density 0.45 was taken.
+
