@@ -86,6 +86,9 @@ from -2.7 ps to +3.2 ps. At global route, though, ``tone_data[101]`` read
 estimates had taken about 10 ps from it, and ``clean2`` had lost another
 18 ps to extraction on such a path. The margin went to 15 ps and the
 global-route step got its own pass (trial ``tree4``, on ``tree3``'s tree).
+There seven tone inputs took an ``HB2xp67`` (``tone_data[101]`` from
+-4.7 ps to +6.3 ps on the flow's constraints, setup slack 71.7 ps at SS),
+and the step ended with hold at +5.0 ps at FF and setup at +3.0 ps at SS.
 
 The routing step also gained a second ECO stage (``flow/eco_insert.tcl``).
 After the threshold-voltage swaps, any register or macro input that still

@@ -160,12 +160,21 @@ Runs
    * - trial ``tree3``, density 0.45, port margin 10 ps and port delay cells (same record)
      - working tree equal to ``304db36``
      - global route
-     - TREE3_SETUP
+     - +3.0
      - 0
-     - TREE3_HOLD
+     - -4.7 (flow's constraints, 10 ps port margin; tone_data[101], +5.4 against the budget)
      - 0
      - n/a
-     - TREE3_AREA
+     - 19,990
+   * - trial ``tree4``, global-route step of ``6bb0bb4`` on ``tree3``'s tree (same record)
+     - working tree equal to ``6bb0bb4``
+     - global route
+     - +3.0
+     - 0
+     - +5.0 (flow's constraints, 10 ps port margin); 7 tone inputs took a delay cell
+     - 0
+     - n/a
+     - 19,991
    * - ECO trial on ``clean2``'s routed database (``closure.rst``, Hold at the tone inputs)
      - working tree on ``fca691d``
      - incremental detailed route, stopped at 40% of its first pass
