@@ -68,6 +68,15 @@ proc eco_path_cells {path_end} {
   return $cells
 }
 
+# hold slack that the flow's port margin takes from a path starting at a port input
+proc eco_port_offset {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[$start is_top_level_port] && [regexp {^(tone_|res_ready|apb_|scan_in)} [get_full_name $start]]} {
+    return $::env(FLOW_PORT_HOLD_MARGIN)
+  }
+  return 0
+}
+
 proc eco_slack {pin property} {
   set slack [get_property $pin $property]
   return [expr {[string is double -strict $slack] ? $slack : 1e9}]
@@ -78,16 +87,17 @@ proc eco_slack {pin property} {
 # paths through it as well as the long ones.
 proc eco_try_swap {dbinst stainst master setup_floor} {
   set pins [get_pins -of_objects $stainst]
+  set offset [expr {[dict exists $::eco_port_cells [$dbinst getName]] ? $::env(FLOW_PORT_HOLD_MARGIN) : 0}]
   set before {}
   foreach pin $pins {
-    lappend before [list [eco_slack $pin slack_max] [eco_slack $pin slack_min]]
+    lappend before [list [eco_slack $pin slack_max] [expr {[eco_slack $pin slack_min] + $offset}]]
   }
   set old [$dbinst getMaster]
   $dbinst swapMaster $master
   foreach pin $pins old_slacks $before {
     lassign $old_slacks old_setup old_hold
     if {[eco_slack $pin slack_max] < min($old_setup, $setup_floor) ||
-        [eco_slack $pin slack_min] < min($old_hold, $::eco_hold_margin)} {
+        [eco_slack $pin slack_min] + $offset < min($old_hold, $::eco_hold_margin)} {
       $dbinst swapMaster $old
       return 0
     }
@@ -97,6 +107,33 @@ proc eco_try_swap {dbinst stainst master setup_floor} {
 
 eco_extract
 stage_report 5_2_route_extracted
+
+# The flow's constraints start each port input FLOW_PORT_HOLD_MARGIN early. On extracted parasitics the buffers and
+# delay cells that only carry a port input to its register are held to the specification's budget instead, so that a
+# setup swap on a tone path is not refused for hold slack that exists only in the flow's copy.
+set ::eco_port_cells [dict create]
+set port_inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
+foreach path_end [find_timing_paths -path_delay min -from $port_inputs -group_path_count 2000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set dbinst [sta::sta_to_db_inst [$pin instance]]
+    if {![regexp {^(BUF|HB)} [[$dbinst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[[$dbinst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1} {
+      dict set ::eco_port_cells [$dbinst getName] 1
+    }
+  }
+}
+utl::info FLW 953 "[dict size $::eco_port_cells] buffers and delay cells carry port inputs alone"
 
 # Threshold-voltage swaps come first. The repairs up to global route work on estimated parasitics; on the first routed
 # database the extracted ones left four setup endpoints in u_config down to -35.7 ps and fifteen hold endpoints at the
@@ -147,7 +184,13 @@ for {set round 0} {$round < 12} {incr round} {
 # Hold: on each path short of the margin at either corner, the cell nearest the endpoint that can take it steps to a
 # slower flavour (SL to L, L to R), one cell a path a round.
 for {set round 0} {$round < 12} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $eco_hold_margin]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $eco_hold_margin] {
+    if {[get_property $path_end slack] + [eco_port_offset $path_end] < $eco_hold_margin} {
+      lappend ends $path_end
+    }
+  }
   if {![llength $ends]} {
     break
   }

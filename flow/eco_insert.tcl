@@ -29,12 +29,6 @@ proc eco_hold_endpoints {margin} {
   return [dict values $found]
 }
 
-# The flow's constraints start each port input FLOW_PORT_HOLD_MARGIN early, to leave room for extraction. Here the
-# parasitics are extracted, so a path from an input port is judged against the specification's budget.
-proc eco_port_offset {path_end} {
-  set start [get_property $path_end startpoint]
-  return [expr {[$start is_top_level_port] ? $::env(FLOW_PORT_HOLD_MARGIN) : 0}]
-}
 
 # Only endpoints that miss take a cell, since the detailed route after an insertion revisits the whole block: on the
 # routed database of run clean2 it ran slower than the first route (runs/closure.rst, Routed ECO with delay cells).
