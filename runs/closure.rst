@@ -104,6 +104,19 @@ and was stopped there. The stage therefore acts only on endpoints that
 actually miss (below 0 ps), as the last resort; the port margin above is
 meant to leave it nothing to do.
 
+The delay cells cost setup. In the clean-checkout run, the cells that the
+global-route step put at the tone inputs (``HB3xp67`` on
+``capture_data[2]`` and ``[4]``, chosen with 41 ps of setup slack on the
+session's timing before legalisation) left those paths at -12.4 ps and
+-11.0 ps at SS on the router's estimates, since the input buffer's net to
+the legalised cell came out at 12.6 fF. The routed threshold-voltage ECO
+can mend such a path by a faster flavour, but it refused any swap that
+lowered hold slack below 3 ps on the flow's constraints, which are 15 ps
+stricter on port inputs than the budget. From ``eb57116`` the ECO judges
+the 372 buffers and delay cells that carry a port input alone, and the hold
+endpoints of port paths, against the budget itself. The clean-checkout run
+took that commit during its detailed route, before the ECO read it.
+
 Clock slew at the SRAM leaves
 -----------------------------
 
