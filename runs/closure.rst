@@ -223,3 +223,58 @@ router's estimates, against a limit of 50.9 ps. M2 carries more wire in
 total but over the whole core, where the packed placement had put all of
 the first route's markers in its dense region. Density 0.45 was taken.
 
+Clean-checkout run ``clean3``
+-----------------------------
+
+A fresh clone of ``6bb0bb4`` with an empty build folder ran
+``make signoff FLOW_CORES=12 SIGNOFF_ARGS="--record --release"``, started
+at 23:09. During its detailed route the checkout was advanced to
+``eb57116``, whose only change that the run reads later is the routing
+step's ECO script (``flow/eco.tcl``, see above); every stage before it
+read the same files at both commits, so the layout is that of
+``eb57116``. The make ended with the layout built and ``make checks``
+passing, then stopped at the sign-off command::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A second ``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` in the same
+checkout found every flow stage up to date (only the GDS merge ran again),
+passed ``make checks`` and ran ``signoff``::
+
+    SIGNOFF PASS epdcch_bd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tree step
+     - 47 port inputs took a delay cell; setup -4.4 ps, hold +3.2 ps (flow's constraints)
+   * - global route
+     - no overflow; 25 port inputs took a delay cell; setup -12.4 ps on the router's estimates (tone inputs behind ``HB3xp67`` cells), hold +5.0 ps
+   * - detailed route
+     - 24,786, 2,912, 1,659, 84 and 0 markers in five passes; 1 h 44 min with the ECO, 40.3 GB
+   * - extracted, before the ECO
+     - setup -17.5 ps, hold -3.3 ps (flow's constraints)
+   * - routed ECO
+     - 37 cells faster for setup (10 endpoints), 19 slower for hold (29 endpoints); no delay cell needed
+   * - final (flow)
+     - setup +6.0 ps, hold +2.3 ps at FF (flow's constraints)
+   * - own checks
+     - scan_shift 9 chains, 12,852 flops; four_state; SLVT 19.45%; utilization 46.07% / 48.30%
+   * - sign-off
+     - setup +7.3 ps (func, SS); hold +3.0 ps (FF), +8.5 ps (TT), +16.9 ps (SS); clock slew 57.4 ps at TT; data slew 0.286 ns at SS; port skew 25.8 ps (limit 50.9); drop 0.62% / 0.85%; 58.10 mW
+
+Against ``clean2``, the three failing items now pass: hold at FF
+(-7.0 ps to +3.0 ps), the data slew (0.3239 ns to 0.286 ns worst) and the
+clock slew (63.7 ps to 57.4 ps worst). Setup at SS fell from +16.5 ps to
++7.3 ps, the cost of the delay cells on the tone inputs. The worst clock
+pin is now an ordinary register leaf, 2.6 ps under the limit, so the
+leaf sizing after the tree (threshold 48 ps at SS on estimates) leaves
+less margin than its trial suggested. Detailed routing needed five passes
+against eight, but each pass was longer, and the step took 22 minutes
+more than ``clean2``'s.
+
+The run's figures are in ``signoff.csv`` (written by this run with
+``--record``), its worst paths by mode and corner in ``signoff_paths.txt``
+and its layout in ``routed.png``.

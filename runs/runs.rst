@@ -184,5 +184,14 @@ Runs
      - n/a
      - 1,015 markers open when stopped
      - n/a
+   * - clean checkout ``clean3`` (``closure.rst``, Clean-checkout run)
+     - ``eb57116`` (cloned at ``6bb0bb4``)
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +7.3
+     - 0
+     - +3.0 (fast), +16.9 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,377 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

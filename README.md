@@ -12,70 +12,86 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-The block is **not signed off**. A clean checkout of `c70f377`, resumed at
-`1ba67c3` after a fix to the routing step's ECO hook, was taken through
-`make signoff` to GDS and a whole `signoff` run in both modes (`func`
-and `shift`), run `clean2` (`runs/second_pass.rst`, Clean-checkout run).
-It ends SIGNOFF FAIL with 26 checks passing and three failing, each by
-one or two pins, all listed in `signoff/pending`: hold at two tone inputs
-(-7.0 ps at FF), one data slew (0.3239 ns against 0.32) and one clock slew
-(63.7 ps at TT against 60). Figures are from that run unless a row names
-another. The RTL was frozen at `27a579e` and changed once since, at
-`c70f377`, with its reason (`runs/rtl_freeze.rst`).
+The block is **signed off**: run `clean3`, a clean checkout built with
+one `make signoff FLOW_CORES=12` and its own `signoff` run, ends
+**SIGNOFF PASS** with the locked limits (28 checks pass; frozen, antenna,
+rebuilt, levels and faults have nothing to judge, and record was written
+by that run). The checkout was `6bb0bb4` and took `eb57116` during its
+detailed route, before the routing step read the one changed script
+(`flow/eco.tcl`), so the run stands for `eb57116`
+(`runs/closure.rst`, Clean-checkout run). Its first `make signoff` built
+the layout and passed the project's checks, and stopped at `signoff`
+because `--record` and `--release` cannot share a run; a second
+`make signoff`, with the flow up to date, ran the checks and the sign-off
+run that passed. Figures are from run `clean3` unless a row names another.
+The RTL was frozen at `27a579e` and changed once since, at `c70f377`
+(`runs/rtl_freeze.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at SS, TT and FF; worst setup +16.5 ps (func, SS) | sign-off `clean2`, `1ba67c3` |
-| hold at every corner, both modes | >= 0 | missed at FF by 7.0 ps at `tone_data[9]` and 4.1 ps at `tone_data[7]` (open); +13.8 ps at SS | sign-off `clean2`, `1ba67c3` |
-| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `clean2`, `1ba67c3` |
-| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `signoff` sdc check passes | sign-off `clean2`, `1ba67c3` |
-| tone port | 660 ps in and out | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
-| result port | 460 ps | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
-| APB ports | 5 ns | in the constraints; timed in the slack check | sign-off `clean2`, `1ba67c3` |
-| slew, clock and data | sign-off's limits | one clock pin at 63.7 ps (TT, limit 60) and one scan input at 0.3239 ns (SS, limit 0.32): missed (open) | sign-off `clean2`, `1ba67c3` |
-| outline | 3:2, 46% starting utilization | die 253.342 x 170.236 um, core 249.264 x 166.050 um, 46.07% | floorplan, `runs/rtl_freeze.rst` |
-| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | placement, `c70f377` |
-| signal routing | M1 to M7 | routed on M2 to M7, 0 router markers, 592,733 um; `routing`, `drc` and `lvs` pass | sign-off `clean2`, `1ba67c3` |
-| SLVT share | at most 28% of cells | 19.59% (`make checks` on the final layout) | final, `1ba67c3` |
-| static IR drop | at most 2% per rail | 0.67% on VDD, 0.67% on VSS | sign-off `clean2`, `1ba67c3` |
-| power | reported | 57.77 mW (workload, TT) | sign-off `clean2`, `1ba67c3` |
-| exceptions on register file and ACS | none | none | sign-off `clean2`, `1ba67c3` |
-| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean2`, `1ba67c3` |
-| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean2`, `1ba67c3` |
-| bench on the RTL | 12 runs pass | every run passes (bench check, 16 of 16 items) | sign-off `clean2`, `1ba67c3` |
-| equality with the RTL | proved | `rtl` passes; 5 of 42,481 points rest on random cycles | sign-off `clean2`, `1ba67c3` |
-| coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean2`, `1ba67c3` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean2`, `1ba67c3` |
-| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | final, `1ba67c3` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at every corner; worst setup +7.3 ps (func, SS) | sign-off `clean3`, `eb57116` |
+| hold at every corner, both modes | >= 0 | +3.0 ps at FF, +8.5 ps at TT, +16.9 ps at SS | sign-off `clean3`, `eb57116` |
+| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `clean3`, `eb57116` |
+| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `sdc` check passes | sign-off `clean3`, `eb57116` |
+| tone port | 660 ps in and out | timed in the slack check; port registers within 25.8 ps of the mean arrival (limit 50.9) | sign-off `clean3`, `eb57116` |
+| result port | 460 ps | timed in the slack check | sign-off `clean3`, `eb57116` |
+| APB ports | 5 ns | timed in the slack check | sign-off `clean3`, `eb57116` |
+| data slew | sign-off's limits | worst 0.286 ns against 0.32 at SS | sign-off `clean3`, `eb57116` |
+| clock slew | 60 ps at TT | worst 57.4 ps (`u_decoder/traceback_context_q[44]`) | sign-off `clean3`, `eb57116` |
+| outline | 3:2, 46% starting utilization; die at most 43,128 um2 | die 253.342 x 170.236 um (43,127.9 um2), 46.07% at floorplan, 48.30% final | sign-off `clean3`, `eb57116` |
+| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | sign-off `clean3`, `eb57116` |
+| signal routing | M1 to M7 | M2 to M7, 0 router markers, 672,414 um, 987,231 vias; `routing`, `drc`, `lvs` pass | sign-off `clean3`, `eb57116` |
+| SLVT share | at most 28% of cells | 19.45% (`make checks`) | `clean3`, `eb57116` |
+| static IR drop | at most 2% per rail | 0.62% on VDD, 0.85% on VSS | sign-off `clean3`, `eb57116` |
+| power | reported | 58.10 mW (workload, TT), 38.79 mW of it in the SRAMs | sign-off `clean3`, `eb57116` |
+| exceptions on register file and ACS | none | none | sign-off `clean3`, `eb57116` |
+| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean3`, `eb57116` |
+| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean3`, `eb57116` |
+| bench on the RTL | 12 runs pass | 16 of 16 items | sign-off `clean3`, `eb57116` |
+| equality with the RTL | proved | `rtl` and `equiv` pass; 5 of 15,821 register next states rest on 64 random runs of 20,000 cycles | sign-off `clean3`, `eb57116` |
+| coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean3`, `eb57116` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean3`, `eb57116` |
+| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean3`, `eb57116` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its cases,
-the whole RTL at full size, frozen (`runs/rtl_freeze.rst`), the
-self-checking testbench, mutants and coverage above their bars,
-constraints for the `func` and `shift` modes, the flow to GDS from a
-clean checkout with scan chains reordered by clock leaf after the tree,
-detailed routing with no marker, the routing step's threshold-voltage ECO,
-the power grid (static drop 0.67%), equality with the RTL, DRC and LVS,
-the hand-off views (`make handoff`, run in the `clean2` checkout: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC), and the project's own scan-shift,
-four-state, SLVT and utilization checks (`make checks`, passing on the
-final layout, each seen failing on a planted bad input).
+the RTL at full size, frozen, the self-checking testbench, mutants and
+coverage above their bars, constraints for `func` and `shift`, and the
+flow to GDS from a clean checkout. The three misses of run `clean2` were
+fixed at their causes (`runs/closure.rst`): each SRAM clock pin has its
+own buffer instead of loading a register leaf, slew is repaired after the
+scan reorder and before global route with 10% margins, and port inputs
+are repaired for hold against a 15 ps flow margin, with delay cells after
+the tree and after global route where repair stops short. The placement
+now covers the core (density 0.45). The routing step's ECO swaps
+threshold voltages on extracted parasitics and, for an endpoint that
+still misses hold, inserts a delay cell and routes it incrementally (it
+had nothing to do in `clean3`). `signoff/pending` and `tb/pending` are
+empty.
 
-Open (each in `signoff/pending` with its figure):
+Open and weak points:
 
-- `slack`: hold at FF, -7.0 ps at `tone_data[9]` and -4.1 ps at `tone_data[7]`, in both modes. Their hold buffers are already the slowest flavour, so this needs a routed ECO that adds or swaps cells.
-- `electrical`: one scan input (`u_gather/job_rnti[55]` SI) at 0.3239 ns against 0.32 at SS.
-- `clocks`: one clock pin (`u_pilot/estimate_shift[3][10]`) at 63.7 ps against 60 at TT.
-- The placement fills the core unevenly: the top-left quarter holds fill only (`runs/routed.png`).
-- CI passed on `c4a0dd5` (code, flow and tests as in `1ba67c3`); later commits change records only.
+- Release 1.0 is not declared: the release run (`signoff run --release`)
+  and the hand-off views of `clean3` are recorded in
+  `runs/closure.rst` as far as they ran before this landing.
+- Margins are thin: hold +3.0 ps at FF, setup +7.3 ps at SS, clock slew
+  57.4 ps against 60 at TT.
+- Detailed routing took 1 h 44 min and 40.3 GB, longer than at density
+  0.55 (1 h 22 min); the spread placement carries 11% more wire.
+- The routed ECO's incremental detailed route was tried once, on `clean2`,
+  and was stopped unconverged (1,015 markers at 40% of its first pass).
+- `doc/integration.rst` still gives the figures of run `clean2`.
+- CI passed on `0e651c1` in 1,690 s with the sign-off run beside it, and
+  in 2,083 s on `8d468f9` beside the flow; mutants now run on 10 cores
+  (411 s in the run on `8d468f9`). Uncontended time is not measured.
 
 Three mutants survive; each changes nothing that the specification
-defines at the ports, as `doc/verification.rst` explains. The planned size
-of about 50,000 cells does not hold: synthesis gives 88,931 cells in run
-`clean2` (89,221 at the first synthesis, `runs/first_synthesis.rst`). The design is one flat level, so sign-off's
-timing is flat timing (`doc/verification.rst`, Timing).
+defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
+cells, against the plan's 50,000 (`runs/first_synthesis.rst`). The design
+is one flat level, so sign-off's timing is flat timing.
 
 ## Using the repository
 
@@ -86,8 +102,8 @@ timing is flat timing (`doc/verification.rst`, Timing).
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
-| `make signoff FLOW_CORES=10` | the flow to GDS (detailed routing takes about 1 h 35 min on 10 threads and 36 GB), the project's own checks and a full `signoff` run |
-| `make handoff` | after the flow: GDS, LEF abstract, Liberty timing views at the slow and fast corners, netlist, SPEF and the `func` and `shift` constraints in `build/handoff` |
+| `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes about 1 h 45 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`: GDS, LEF abstract checked against the GDS, Liberty at SS, TT and FF, netlist with and without supplies, SPEF, standalone constraints and timing reports by mode and corner, in `build/handoff` (`doc/integration.rst`) |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
