@@ -56,7 +56,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # At 0.55 the cells filled three quarters of the free area and left the top-left quarter of the core empty. At 0.45
-# they cover it, and global route had 2.1 ps more setup slack with no overflow (runs/closure.rst, Placement density).
+# they cover it, and global route had 4.5 ps more setup slack with no overflow (runs/closure.rst, Placement density).
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -31,7 +31,7 @@ proc eco_hold_endpoints {margin} {
 
 
 # Only endpoints that miss take a cell, since the detailed route after an insertion revisits the whole block: on the
-# routed database of run clean2 it ran slower than the first route (runs/closure.rst, Routed ECO with delay cells).
+# routed database of run clean2 it ran slower than the first route (runs/closure.rst, Hold at the tone inputs).
 set eco_insert_trigger 0
 set ends [eco_hold_endpoints $eco_insert_trigger]
 if {![llength $ends]} {
