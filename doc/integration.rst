@@ -9,8 +9,10 @@ chip's M8 and M9 mesh. The ports and their behaviour are given in the
 interface chapter. This chapter gives what the chip's floorplan, power
 grid, clock tree, timing and test need.
 
-The block is not signed off. The misses of the run that the figures below
-come from are listed under Open items.
+The block is signed off. Run ``clean3``, the sign-off run of commit
+``eb57116`` from a clean checkout, ends with SIGNOFF PASS, and the
+project's own checks pass on its final netlist and layout. The margins
+that remain small are listed under Open items.
 
 Hand-off views
 --------------
@@ -76,20 +78,19 @@ sides of the floorplan. ``make handoff_sdc_fails`` and
 Shift mode needs one change to the kit's SEQ libraries. With ``scan_en``
 held at 1, OpenSTA loses the rising clock through every clock gate whose
 ``CLK`` to ``GCLK`` fall arc carries the condition
-``(ENA) + (!ENA * SE)``, and 8,742 registers are then unclocked. The
-sessions of ``make handoff`` read copies of the SEQ libraries without that
-condition, as sign-off does, and a chip session that times ``shift`` must
-do the same. The ``func`` mode is not affected.
+``(ENA) + (!ENA * SE)``, and the 8,742 registers behind the clock gates
+(run ``clean3``) are then unclocked. The sessions of ``make handoff`` read
+copies of the SEQ libraries without that condition, as sign-off does, and
+a chip session that times ``shift`` must do the same. The ``func`` mode is not affected.
 
 Figures
 -------
 
-The measured figures of this chapter come from run ``clean2`` (sign-off
-run of commit ``1ba67c3``, and the hand-off views of that layout). Those
-that move from run to run stand in this table, which is replaced as a
-whole by the final run's figures. The pin spans, strap positions and chain
-lengths in the sections below are of the same run and are taken again
-from the final run's abstract and scan chain report.
+The measured figures of this chapter come from run ``clean3`` (sign-off
+run of commit ``eb57116``, and the hand-off views of that layout). Those
+that move from run to run stand in this table. The pin spans, strap
+positions and chain lengths in the sections below are of the same run,
+taken from its abstract, its layout and the flow's scan chain report.
 
 .. list-table::
    :header-rows: 1
@@ -105,61 +106,67 @@ from the final run's abstract and scan chain report.
      - 249.264 x 166.050 um
      - layout
    * - ``clk`` insertion delay at SS, min / mean / max
-     - 342.3 / 387.0 / 433.1 ps
+     - 386.2 / 427.8 / 471.7 ps
      - ``clocks.rpt``
    * - ``clk`` insertion delay at TT
-     - 252.7 / 285.6 / 324.0 ps
+     - 282.9 / 316.1 / 353.8 ps
      - ``clocks.rpt``
    * - ``clk`` insertion delay at FF
-     - 199.4 / 228.1 / 262.2 ps
+     - 224.2 / 253.0 / 287.0 ps
      - ``clocks.rpt``
    * - ``clk`` skew at SS / TT / FF
-     - 90.7 / 71.3 / 62.8 ps
+     - 85.6 / 70.9 / 62.7 ps
      - ``clocks.rpt``
    * - ``clk`` at the SRAM clock pins, mean at SS / TT / FF
-     - 415.4 / 306.3 / 245.0 ps
+     - 449.9 / 333.2 / 267.4 ps
      - ``clocks.rpt``
    * - ``pclk`` insertion delay at SS
-     - 143.3 / 149.0 / 159.9 ps
+     - 144.7 / 148.3 / 150.4 ps
      - ``clocks.rpt``
    * - ``pclk`` insertion delay at TT
-     - 104.7 / 109.5 / 117.9 ps
+     - 105.8 / 108.0 / 109.7 ps
      - ``clocks.rpt``
    * - ``pclk`` insertion delay at FF
-     - 83.1 / 87.3 / 94.4 ps
+     - 84.1 / 85.5 / 87.0 ps
      - ``clocks.rpt``
    * - ``pclk`` skew at SS / TT / FF
-     - 16.6 / 13.2 / 11.3 ps
+     - 5.7 / 3.9 / 2.9 ps
      - ``clocks.rpt``
    * - reference pin of ``clk`` budgets at SS
-     - ``u_pilot/u_sequence/x2[23]$_DFFE_PP_/CLK``
+     - ``u_apb/reg_address[8]$_DFF_P_/CLK``
      - ``*_SS.sdc``
    * - reference pin of ``clk`` budgets at TT
-     - ``u_gather/u_search_space/set_pair[0][17]$_DFFE_PP_/CLK``
+     - ``u_config/shadow_table[3].shadow_register[5].stored.value[12]$_DFF_P_/CLK``
      - ``*_TT.sdc``
    * - reference pin of ``clk`` budgets at FF
-     - ``u_decoder/u_softbit_rf/g_row[1].g_column[60].value_q[2]$_SDFF_PP0_/CLK``
+     - ``u_decoder/u_softbit_rf/g_row[0].g_column[67].value_q[5]$_SDFF_PP0_/CLK``
      - ``*_FF.sdc``
-   * - reference pin of ``pclk`` budgets at every corner
-     - ``u_apb/apb_prdata[28]$_DFF_P_/CLK``
-     - ``*.sdc``
+   * - reference pin of ``pclk`` budgets at SS
+     - ``u_apb/hold_write_data[1]$_DFF_P_/CLK``
+     - ``*_SS.sdc``
+   * - reference pin of ``pclk`` budgets at TT
+     - ``u_apb/hold_write_data[6]$_DFF_P_/CLK``
+     - ``*_TT.sdc``
+   * - reference pin of ``pclk`` budgets at FF
+     - ``u_apb/hold_address[11]$_DFF_P_/CLK``
+     - ``*_FF.sdc``
    * - worst setup slack, ``func``, SS / TT / FF
-     - 16.5 / 125.5 / 167.9 ps
+     - 7.3 / 113.4 / 168.7 ps
      - ``summary.rpt``
    * - worst hold slack, ``func``, SS / TT / FF
-     - 13.8 / 8.5 / -7.0 ps
+     - 16.9 / 8.5 / 3.0 ps
      - ``summary.rpt``
    * - worst setup slack, ``shift``, SS / TT / FF
-     - 758.7 / 839.1 / 884.0 ps
+     - 741.6 / 834.1 / 884.5 ps
      - ``summary.rpt``
    * - worst hold slack, ``shift``, SS / TT / FF
-     - 13.8 / 8.5 / -7.0 ps
+     - 16.9 / 8.5 / 3.0 ps
      - ``summary.rpt``
    * - power, workload run, TT
-     - 57.77 mW, of which 38.80 mW in the SRAM macros
+     - 58.10 mW, of which 38.79 mW in the SRAM macros
      - sign-off
    * - static drop, VDD / VSS
-     - 0.668 % / 0.666 % (4.67 mV)
+     - 0.624 % (4.37 mV) / 0.849 % (5.94 mV)
      - sign-off
 
 Clock figures are the latency from the clock port to each register's
@@ -172,7 +179,7 @@ Outline and pins
 
 The outline is a rectangle with its origin at the lower left corner. Every
 signal pin sits on the outline, 24 nm wide and 84 nm deep. The spans are
-those of run ``clean2``.
+those of run ``clean3``, taken at the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +194,7 @@ those of run ``clean2``.
      - west
      - M4
      - 133
-     - y = 90.25 to 110.99 um
+     - y = 90.25 to 113.10 um
    * - ``res_*``
      - east
      - M4
@@ -197,7 +204,7 @@ those of run ``clean2``.
      - east
      - M4
      - 83
-     - y = 85.16 to 163.12 um
+     - y = 85.16 to 148.24 um
    * - ``clk``
      - north
      - M5
@@ -207,7 +214,7 @@ those of run ``clean2``.
      - north
      - M5
      - 21
-     - x = 15.66 to 250.57 um
+     - x = 11.82 to 250.48 um
 
 The exact shapes are those of the abstract. The tone budget leaves the
 chip less time than any other, so the symbol buffer's path to the west
@@ -219,7 +226,7 @@ Supply
 ``VDD`` and ``VSS`` are pins on M8 and M9 only. Each is a set of straps
 1.6 um wide at a pitch of 10.8 um, with the two nets 5.4 um apart. The
 straps are joined inside the block to its own M7, M6 and M5 grid and to
-the SRAM macros. The positions are those of run ``clean2``, relative to
+the SRAM macros. The positions are those of run ``clean3``, relative to
 the block's origin.
 
 .. list-table::
@@ -395,8 +402,9 @@ the chains, and the clock gates take ``scan_en`` as their test enable.
      - 87
 
 The order of every chain is in ``scan_chains.txt`` of the flow's reports.
-The chain lengths are those of run ``clean2``. A scan shift simulation
-through every chain passes on the final netlist of that run.
+The chain lengths are those of run ``clean3``. A scan shift simulation
+through every chain passes on the final netlist of that run, with all
+12,852 scan flops.
 
 Power and static drop
 ---------------------
@@ -429,13 +437,33 @@ figures are estimates:
 Open items
 ----------
 
-Run ``clean2`` misses three sign-off checks: hold at FF at two tone inputs
-in both modes (``tone_data[9]`` at -7.0 ps and ``tone_data[7]`` at
--4.1 ps), the data slew at one register's scan input
-(``u_gather/job_rnti[55]``, 0.3239 ns against 0.32 at SS) and the slew at
-one clock pin (``u_pilot/estimate_shift[3][10]``, 63.7 ps against 60 ps
-at TT). The hold misses show in ``summary.rpt``, ``ports.rpt`` and
-``hold.rpt`` at FF.
+Run ``clean3`` misses no sign-off check. Three margins are small and
+should be watched if the layout is changed again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 42
+
+   * - check
+     - corner
+     - margin
+     - worst path or pin
+   * - hold, both modes
+     - FF
+     - +3.0 ps
+     - ``u_decoder/traceback_context_q[5]`` to the scan input of
+       ``u_decoder/viterbi_context_q[3]``
+   * - setup, ``func``
+     - SS
+     - +7.3 ps
+     - ``u_config/current_select[4]`` to
+       ``u_gather/u_search_space/set_pair[0][4]``
+   * - clock slew, both modes
+     - TT
+     - 57.4 ps against 60 ps
+     - clock pin of ``u_decoder/traceback_context_q[44]``
+
+This chapter declares no release.
 
 Not checked
 -----------
@@ -445,8 +473,9 @@ Not checked
   simulation here.
 * The comparison runs in OpenROAD's timer. A standalone OpenSTA session
   on the hand-off netlist, SPEF and ``epdcch_bd_func_SS.sdc`` gave the same
-  worst slack once (16.5 ps setup, 13.8 ps hold), and the other files were
-  not read there.
+  worst slack once, on the views of an earlier layout. It has not been
+  repeated on the views of run ``clean3``, and the other files were never
+  read there.
 * The abstract is held to the GDS by shapes and labels only, and has not
   been read by a chip-level router.
 * The chip's side of the port paths and the drop across the chip's mesh

@@ -278,3 +278,28 @@ more than ``clean2``'s.
 The run's figures are in ``signoff.csv`` (written by this run with
 ``--record``), its worst paths by mode and corner in ``signoff_paths.txt``
 and its layout in ``routed.png``.
+
+Hand-off views and release run
+------------------------------
+
+In the ``clean3`` checkout (``eb57116``), after its sign-off run,
+``make handoff`` found the layout in place and wrote the views in 897 s
+(the flow did not run again). Its two checks passed::
+
+    mode   corner     setup standalone      hold standalone  ports  largest
+    func   SS         7.307      7.307    16.852     16.852    318    0.000
+    func   FF       168.712    168.712     3.011      3.011    318    0.000
+    shift  FF       884.523    884.523     3.011      3.011    318    0.000
+    standalone constraints within 0.5 ps of the committed ones
+    LEF agrees with the GDS: 320 signal pins on their floorplan sides, VDD 38 straps, VSS 39 straps on M8 and M9, M1 to M7 obstructed
+
+The release run, ``signoff run signoff/epdcch_bd.toml --release --out
+build/signoff/release -j 10`` on the same layout, compared its figures
+with the record that the sign-off run had written and took 1,188 s::
+
+    SIGNOFF PASS epdcch_bd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release checks ran on the same layout and record as the sign-off
+run, and record passed within its 2% against them. The failing-input runs
+of the two hand-off checks (``handoff_sdc_fails``, ``handoff_lef_fails``)
+were run on run ``clean2``'s views, not again on these.

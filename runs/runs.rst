@@ -193,5 +193,23 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,377 cells, 43,128 die
+   * - hand-off views of ``clean3`` (``closure.rst``, Hand-off views and release run)
+     - ``eb57116``
+     - ``make handoff``: both checks pass
+     - +7.3 (standalone constraints, equal)
+     - 0
+     - +3.0 (standalone constraints, equal)
+     - n/a
+     - LEF agrees with the GDS
+     - n/a
+   * - release run on ``clean3`` (same record)
+     - ``eb57116``
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks
+     - +7.3
+     - 0
+     - +3.0 (fast)
+     - 0
+     - drc, lvs, routing pass
+     - 13,377 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
