@@ -229,8 +229,10 @@ Clean-checkout run ``clean3``
 A fresh clone of ``6bb0bb4`` with an empty build folder ran
 ``make signoff FLOW_CORES=12 SIGNOFF_ARGS="--record --release"``, started
 at 23:09. During its detailed route the checkout was advanced to
-``eb57116``, whose only change that the run reads later is the routing
-step's ECO script (``flow/eco.tcl``, see above); every stage before it
+``eb57116``, whose only changes that the run reads later are the routing
+step's ECO scripts (``flow/eco.tcl`` and ``flow/eco_insert.tcl``, see
+above) and the hand-off targets, which ``make signoff`` does not run;
+every stage before the ECO
 read the same files at both commits, so the layout is that of
 ``eb57116``. The make ended with the layout built and ``make checks``
 passing, then stopped at the sign-off command::

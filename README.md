@@ -20,13 +20,14 @@ and corner reports) are rebuilt from a checkout of `eb57116` by
 `make signoff FLOW_CORES=12` and then `make handoff`, and described in
 `doc/integration.rst`.
 
-The block is **signed off**: run `clean3`, a clean checkout built with
-one `make signoff FLOW_CORES=12` and its own `signoff` run, ends
+The block is **signed off**: run `clean3`, a clean checkout built by
+`make signoff FLOW_CORES=12` with its own `signoff` run, ends
 **SIGNOFF PASS** with the locked limits (28 checks pass; frozen, antenna,
 rebuilt, levels and faults have nothing to judge, and record was written
 by that run). The checkout was `6bb0bb4` and took `eb57116` during its
-detailed route, before the routing step read the one changed script
-(`flow/eco.tcl`), so the run stands for `eb57116`
+detailed route, before the routing step read its ECO scripts
+(`flow/eco.tcl`, `flow/eco_insert.tcl`), the only changed files that the
+run reads besides the hand-off targets, so the run stands for `eb57116`
 (`runs/closure.rst`, Clean-checkout run). Its first `make signoff` built
 the layout and passed the project's checks, and stopped at `signoff`
 because `--record` and `--release` cannot share a run; a second
