@@ -93,9 +93,10 @@ Open and weak points:
   0.55 (1 h 22 min); the spread placement carries 11% more wire.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI passed on `0e651c1` in 1,690 s with the sign-off run beside it, and
-  in 2,083 s on `8d468f9` beside the flow; mutants now run on 10 cores
-  (411 s in the run on `8d468f9`). Uncontended time is not measured.
+- CI passed on `b072626` in 1,380 s with nothing else running (mutants
+  301 s on 10 cores, the flow through placement beside them); later
+  commits change records only. That is above the 20-minute aim, and the
+  placement step is now the longer of the two parallel branches.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
