@@ -95,8 +95,7 @@ Open and weak points:
   and was stopped unconverged (1,015 markers at 40% of its first pass).
 - CI passed on `b072626` in 1,380 s with nothing else running (mutants
   301 s on 10 cores, the flow through placement beside them); later
-  commits change records only. That is above the 20-minute aim, and the
-  placement step is now the longer of the two parallel branches.
+  commits change records only. That is above the 20-minute aim.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
