@@ -304,4 +304,15 @@ with the record that the sign-off run had written and took 1,188 s::
 The release checks ran on the same layout and record as the sign-off
 run, and record passed within its 2% against them. The failing-input runs
 of the two hand-off checks (``handoff_sdc_fails``, ``handoff_lef_fails``)
-were run on run ``clean2``'s views, not again on these.
+were first run on run ``clean2``'s views. On ``clean3``'s views, run later
+from the ``eb57116`` checkout, ``handoff_lef_fails`` passed (the LEF with
+``clk`` moved to M4 failed with two ``FAIL pin clk`` lines), and
+``handoff_sdc_fails`` failed: the comparison did fail on the lowered hold
+budget, but only on the port's own line::
+
+    FAIL func FF tone_data[9] hold: 27.428 against 22.428 ps
+
+while the target looked for the worst-hold line, which stays at 3.011 ps
+on another path in this layout (on ``clean2`` the tone input was the worst
+path, so both lines failed). The target now looks for the planted port's
+line; run again with that recipe on the same views, it passed.
