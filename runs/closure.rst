@@ -316,3 +316,72 @@ while the target looked for the worst-hold line, which stays at 3.011 ps
 on another path in this layout (on ``clean2`` the tone input was the worst
 path, so both lines failed). The target now looks for the planted port's
 line; run again with that recipe on the same views, it passed.
+
+Repeat clean-checkout run ``clean4``
+------------------------------------
+
+Run ``clean3`` left one thing undone: its checkout moved during the run and
+its sign-off came from a second make. Run ``clean4`` is one uninterrupted
+make of one commit: a fresh clone of ``43fcd3c`` with an empty build
+folder ran ``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` from 04:01
+to 06:51 (2 h 50 min). The checkout was not touched; the only other job
+on the machine, the hand-off fail demonstrations on ``clean3``'s views
+(2 threads, 90 s), ran during synthesis, and nothing ran beside the
+detailed route. ``43fcd3c`` reads the
+same flow inputs as ``eb57116``: the two differ in records, the README and
+two comment lines (``flow/config.mk``, ``flow/eco_insert.tcl``). The make
+ended::
+
+    SIGNOFF PASS epdcch_bd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    rc=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clean4``
+     - ``clean3``
+   * - synthesis to global route
+     - 26 min; the tree step and global route print the same figures as ``clean3``
+     - same figures
+   * - tree step
+     - 47 port inputs took a delay cell; setup -4.4 ps, hold +3.2 ps
+     - same
+   * - global route
+     - no overflow; 25 port inputs took a delay cell; setup -12.4 ps, hold +5.0 ps
+     - same
+   * - detailed route
+     - 24,917, 2,820, 1,502, 26, 1, 1 and 0 markers in seven passes; 6,713 s, 39.9 GB peak
+     - 24,786, 2,912, 1,659, 84 and 0 in five passes
+   * - extracted, before the ECO
+     - setup -17.5 ps, hold -2.4 ps (flow's constraints)
+     - -17.5 ps, -3.3 ps
+   * - routed ECO
+     - 52 cells faster (11 endpoints), 19 slower (28 endpoints); no delay cell needed
+     - 37 faster, 19 slower
+   * - final (flow)
+     - setup +5.1 ps, hold +3.0 ps at FF
+     - +6.0 ps, +2.3 ps
+   * - own checks
+     - scan_shift 9 chains, 12,852 flops; four_state; SLVT 19.46%; utilization 46.07% / 48.30%
+     - same, SLVT 19.45%
+   * - sign-off, timing
+     - setup +9.5 ps (func, SS, ``tone_data[55]``); hold +3.0 ps (FF), +9.2 ps (TT), +17.0 ps (SS)
+     - +7.3 ps; +3.0, +8.5, +16.9 ps
+   * - sign-off, electrical and clocks
+     - clock slew 57.4 ps at TT (same pin); data slew 0.291 ns at SS; port skew 25.3 ps (limit 50.9)
+     - 57.4 ps; 0.286 ns; 25.8 ps
+   * - sign-off, layout and power
+     - 0 router markers, 672,481 um, 986,983 vias; drop 0.62% / 0.85%; 58.10 mW
+     - 0; 672,414 um, 987,231 vias; same drop; 58.10 mW
+
+Every stage up to global route printed the same figures in both runs; the
+detailed router with 12 threads did not repeat its passes exactly, so the
+two layouts differ in their routing and in what the routed ECO swapped,
+by a few picoseconds of slack and under 0.1% of wire. The worst hold
+path at FF is again a scan path inside ``u_config`` (+3.0 ps), and the
+worst clock pin is again ``u_decoder/traceback_context_q[44]``, 2.6 ps
+under the limit: both margins are as thin as in ``clean3``.
+
+``signoff.csv`` is now this run's (written by it with ``--record``);
+``signoff_paths.txt`` and ``routed.png`` come from this run's layout.

@@ -211,5 +211,14 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,377 cells, 43,128 die
+   * - clean checkout ``clean4``, one make (``closure.rst``, Repeat clean-checkout run)
+     - ``43fcd3c``
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +9.5
+     - 0
+     - +3.0 (fast), +17.0 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,377 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

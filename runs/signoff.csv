@@ -6,11 +6,11 @@ epdcch_bd,core_area_um2,41390.3
 epdcch_bd,die_area_um2,43127.9
 epdcch_bd,excepted_endpoints,325
 epdcch_bd,exceptions,16
-epdcch_bd,hold_slack_ns,0.003011
+epdcch_bd,hold_slack_ns,0.003032
 epdcch_bd,max_delays_ns,11.0173
 epdcch_bd,period_ns,1.01725
-epdcch_bd,power_mw,58.1011
-epdcch_bd,setup_slack_ns,0.007307
+epdcch_bd,power_mw,58.1022
+epdcch_bd,setup_slack_ns,0.009472
 epdcch_bd,synth_cells,88923
 epdcch_bd,timed_endpoints,54074
-epdcch_bd,wire_length_um,672414
+epdcch_bd,wire_length_um,672481

@@ -12,57 +12,61 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 1.0** is the layout of commit `eb57116`, signed off by run
-`clean3` and passed by `signoff run --release` on the same layout
-(SIGNOFF PASS, 29 checks). Its hand-off views (GDS, LEF, Liberty at SS,
-TT and FF, netlist with and without supplies, SPEF, standalone constraints
-and corner reports) are rebuilt from a checkout of `eb57116` by
-`make signoff FLOW_CORES=12` and then `make handoff`, and described in
-`doc/integration.rst`.
-
-The block is **signed off**: run `clean3`, a clean checkout built by
-`make signoff FLOW_CORES=12` with its own `signoff` run, ends
-**SIGNOFF PASS** with the locked limits (28 checks pass; frozen, antenna,
-rebuilt, levels and faults have nothing to judge, and record was written
-by that run). The checkout was `6bb0bb4` and took `eb57116` during its
-detailed route, before the routing step read its ECO scripts
-(`flow/eco.tcl`, `flow/eco_insert.tcl`), the only changed files that the
-run reads besides the hand-off targets, so the run stands for `eb57116`
-(`runs/closure.rst`, Clean-checkout run). Its first `make signoff` built
-the layout and passed the project's checks, and stopped at `signoff`
-because `--record` and `--release` cannot share a run; a second
-`make signoff`, with the flow up to date, ran the checks and the sign-off
-run that passed. Figures are from run `clean3` unless a row names another.
+The block is **signed off**: run `clean4`, one uninterrupted
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
+commit `43fcd3c` with an empty build folder, ends **SIGNOFF PASS** with
+the locked limits (28 checks pass; frozen, antenna, rebuilt, levels and
+faults have nothing to judge, and record was written by that run), and
+the project's own checks pass in the same make (`runs/closure.rst`,
+Repeat clean-checkout run). It took 2 h 50 min. Commits after `43fcd3c`
+change records and documents, and the line that the hand-off SDC fail
+demonstration looks for (`Makefile.flow`, a target that `make signoff`
+does not run). Figures are from run `clean4` unless a row names another.
 The RTL was frozen at `27a579e` and changed once since, at `c70f377`
 (`runs/rtl_freeze.rst`).
+
+**Release 1.0** is the layout of commit `eb57116`, signed off by the
+earlier run `clean3` and passed by `signoff run --release` on the same
+layout (SIGNOFF PASS, 29 checks). That run's checkout moved from
+`6bb0bb4` to `eb57116` during its detailed route and its sign-off came
+from a second make, which is why `clean4` was run. `43fcd3c` reads the
+same flow inputs as `eb57116` (two comment lines differ), and every stage
+up to global route printed the same figures in both runs; the detailed
+router on 12 threads does not repeat its passes exactly, so a rebuild
+gives a layout that differs in its routing by a few picoseconds of slack
+(`clean3` against `clean4` in the record). The hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlist with and without supplies, SPEF,
+standalone constraints and corner reports) are rebuilt by
+`make signoff FLOW_CORES=12` and then `make handoff`, and described with
+`clean3`'s figures in `doc/integration.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at every corner; worst setup +7.3 ps (func, SS) | sign-off `clean3`, `eb57116` |
-| hold at every corner, both modes | >= 0 | +3.0 ps at FF, +8.5 ps at TT, +16.9 ps at SS | sign-off `clean3`, `eb57116` |
-| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `clean3`, `eb57116` |
-| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `sdc` check passes | sign-off `clean3`, `eb57116` |
-| tone port | 660 ps in and out | timed in the slack check; port registers within 25.8 ps of the mean arrival (limit 50.9) | sign-off `clean3`, `eb57116` |
-| result port | 460 ps | timed in the slack check | sign-off `clean3`, `eb57116` |
-| APB ports | 5 ns | timed in the slack check | sign-off `clean3`, `eb57116` |
-| data slew | sign-off's limits | worst 0.286 ns against 0.32 at SS | sign-off `clean3`, `eb57116` |
-| clock slew | 60 ps at TT | worst 57.4 ps (`u_decoder/traceback_context_q[44]`) | sign-off `clean3`, `eb57116` |
-| outline | 3:2, 46% starting utilization; die at most 43,128 um2 | die 253.342 x 170.236 um (43,127.9 um2), 46.07% at floorplan, 48.30% final | sign-off `clean3`, `eb57116` |
-| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | sign-off `clean3`, `eb57116` |
-| signal routing | M1 to M7 | M2 to M7, 0 router markers, 672,414 um, 987,231 vias; `routing`, `drc`, `lvs` pass | sign-off `clean3`, `eb57116` |
-| SLVT share | at most 28% of cells | 19.45% (`make checks`) | `clean3`, `eb57116` |
-| static IR drop | at most 2% per rail | 0.62% on VDD, 0.85% on VSS | sign-off `clean3`, `eb57116` |
-| power | reported | 58.10 mW (workload, TT), 38.79 mW of it in the SRAMs | sign-off `clean3`, `eb57116` |
-| exceptions on register file and ACS | none | none | sign-off `clean3`, `eb57116` |
-| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean3`, `eb57116` |
-| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean3`, `eb57116` |
-| bench on the RTL | 12 runs pass | 16 of 16 items | sign-off `clean3`, `eb57116` |
-| equality with the RTL | proved | `rtl` and `equiv` pass; 5 of 15,821 register next states rest on 64 random runs of 20,000 cycles | sign-off `clean3`, `eb57116` |
-| coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean3`, `eb57116` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean3`, `eb57116` |
-| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean3`, `eb57116` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at every corner; worst setup +9.5 ps (func, SS) | sign-off `clean4`, `43fcd3c` |
+| hold at every corner, both modes | >= 0 | +3.0 ps at FF, +9.2 ps at TT, +17.0 ps at SS | sign-off `clean4`, `43fcd3c` |
+| APB clock | 100 MHz, asynchronous | constrained; crossings listed and passing | sign-off `clean4`, `43fcd3c` |
+| uncertainty | 30 ps setup, 8 ps hold | in the constraints; `sdc` check passes | sign-off `clean4`, `43fcd3c` |
+| tone port | 660 ps in and out | timed in the slack check; port registers within 25.3 ps of the mean arrival (limit 50.9) | sign-off `clean4`, `43fcd3c` |
+| result port | 460 ps | timed in the slack check | sign-off `clean4`, `43fcd3c` |
+| APB ports | 5 ns | timed in the slack check | sign-off `clean4`, `43fcd3c` |
+| data slew | sign-off's limits | worst 0.291 ns against 0.32 at SS | sign-off `clean4`, `43fcd3c` |
+| clock slew | 60 ps at TT | worst 57.4 ps (`u_decoder/traceback_context_q[44]`) | sign-off `clean4`, `43fcd3c` |
+| outline | 3:2, 46% starting utilization; die at most 43,128 um2 | die 253.342 x 170.236 um (43,127.9 um2), 46.07% at floorplan, 48.30% final | sign-off `clean4`, `43fcd3c` |
+| pins | tone west, result and APB east | as placed, held by `scripts/flow_check.tcl` | sign-off `clean4`, `43fcd3c` |
+| signal routing | M1 to M7 | M2 to M7, 0 router markers, 672,481 um, 986,983 vias; `routing`, `drc`, `lvs` pass | sign-off `clean4`, `43fcd3c` |
+| SLVT share | at most 28% of cells | 19.46% (`make checks`) | `clean4`, `43fcd3c` |
+| static IR drop | at most 2% per rail | 0.62% on VDD, 0.85% on VSS | sign-off `clean4`, `43fcd3c` |
+| power | reported | 58.10 mW (workload, TT), 38.79 mW of it in the SRAMs | sign-off `clean4`, `43fcd3c` |
+| exceptions on register file and ACS | none | none | sign-off `clean4`, `43fcd3c` |
+| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean4`, `43fcd3c` |
+| five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean4`, `43fcd3c` |
+| bench on the RTL | 12 runs pass | 16 of 16 items | sign-off `clean4`, `43fcd3c` |
+| equality with the RTL | proved | `rtl` and `equiv` pass; 5 of 15,821 register next states rest on 64 random runs of 20,000 cycles | sign-off `clean4`, `43fcd3c` |
+| coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean4`, `43fcd3c` |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean4`, `43fcd3c` |
+| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean4`, `43fcd3c` |
 
 ## What is closed and what is open
 
@@ -78,19 +82,25 @@ the tree and after global route where repair stops short. The placement
 now covers the core (density 0.45). The routing step's ECO swaps
 threshold voltages on extracted parasitics and, for an endpoint that
 still misses hold, inserts a delay cell and routes it incrementally (it
-had nothing to do in `clean3`). `signoff/pending` and `tb/pending` are
-empty.
+had nothing to do in `clean3` or `clean4`). One uninterrupted
+`make signoff` from a clean checkout of `43fcd3c` (run `clean4`) signs
+the block off. `signoff/pending` and `tb/pending` are empty.
 
 Open and weak points:
 
-- Run `clean3` was not one uninterrupted make of one commit: its
-  checkout advanced from `6bb0bb4` to `eb57116` during the detailed route,
-  and sign-off ran in a second `make signoff` (see above). A repeat of
-  `make signoff` from a clean checkout of the landing commit is not done.
-- Margins are thin: hold +3.0 ps at FF, setup +7.3 ps at SS, clock slew
-  57.4 ps against 60 at TT.
-- Detailed routing took 1 h 44 min and 40.3 GB, longer than at density
-  0.55 (1 h 22 min); the spread placement carries 11% more wire.
+- Margins are thin: hold +3.0 ps at FF, setup +9.5 ps at SS, clock slew
+  57.4 ps against 60 at TT (run `clean4`; `clean3` gave +3.0, +7.3 and
+  57.4 on the same flow inputs).
+- The detailed router on 12 threads does not repeat its passes exactly:
+  runs `clean3` and `clean4` printed the same figures at every stage up
+  to global route and then differ in their routing, by 2.2 ps of setup slack and 67 um of
+  wire. A rebuild of release 1.0 therefore matches its figures only to
+  that degree.
+- Detailed routing took 1 h 52 min and 39.9 GB in `clean4`, longer than
+  at density 0.55 (1 h 22 min); the spread placement carries 11% more
+  wire.
+- There is no SDC limit on clock slew, so there is no project check of
+  clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
 - CI passed on `b072626` in 1,380 s with nothing else running (mutants
