@@ -385,3 +385,20 @@ under the limit: both margins are as thin as in ``clean3``.
 
 ``signoff.csv`` is now this run's (written by it with ``--record``);
 ``signoff_paths.txt`` and ``routed.png`` come from this run's layout.
+
+After the make, in the same checkout, the release run
+``signoff run signoff/epdcch_bd.toml --release --out build/signoff/release -j 10``
+compared its figures with the record that ``clean4`` had written and took
+1,170 s::
+
+    SIGNOFF PASS epdcch_bd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the same layout took 863 s and both of its checks
+passed (standalone constraints equal to the committed ones to 0.000 ps in
+``func`` and ``shift`` at SS, TT and FF; worst hold +3.032 ps at FF, worst
+setup +9.472 ps at SS; the LEF agrees with the GDS, 320 signal pins, VDD 38
+and VSS 39 straps). The two failing-input targets, run with the recipe of
+``Makefile.flow`` after ``2e55a7a`` on these views, both ended as they
+must: the LEF with ``clk`` on M4 failed with two ``FAIL pin clk`` lines,
+and the lowered budget failed with
+``FAIL func FF tone_data[9] hold: 28.485 against 23.485 ps``.

@@ -38,7 +38,9 @@ gives a layout that differs in its routing by a few picoseconds of slack
 Liberty at SS, TT and FF, netlist with and without supplies, SPEF,
 standalone constraints and corner reports) are rebuilt by
 `make signoff FLOW_CORES=12` and then `make handoff`, and described with
-`clean3`'s figures in `doc/integration.rst`.
+`clean3`'s figures in `doc/integration.rst`. On `clean4`'s layout the
+same gate passed again: `signoff run --release` (SIGNOFF PASS, 29 checks,
+1,170 s) and `make handoff` with both its checks (863 s).
 
 ## Targets and results
 
