@@ -14,6 +14,17 @@ The block is signed off. Run ``clean3``, the sign-off run of commit
 project's own checks pass on its final netlist and layout. The margins
 that remain small are listed under Open items.
 
+A rebuild from a clean checkout gives the same database up to global
+route, as far as the stages' printed figures show, but the detailed
+router does not repeat its passes exactly. Run ``clean4``, one
+uninterrupted ``make signoff`` from a clean checkout of ``43fcd3c`` (the
+same flow inputs), also ends with SIGNOFF PASS and passes the release run
+and both checks of ``make handoff``; its routing differs, with setup
++9.5 ps instead of +7.3 ps, hold +3.0 ps at FF in both runs, the same
+worst clock pin at 57.4 ps, and 67 um more wire. Views rebuilt from a
+checkout therefore match this chapter's figures to that degree, not
+exactly.
+
 Hand-off views
 --------------
 
