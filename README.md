@@ -105,9 +105,10 @@ Open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI passed on `b072626` in 1,380 s with nothing else running (mutants
-  301 s on 10 cores, the flow through placement beside them); later
-  commits change records only. That is above the 20-minute aim.
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `bea6d6c` in
+  1,433 s with nothing else running (mutants 311 s on 10 cores, the flow
+  through placement beside them); the commits after it change documents
+  only. That is above the 20-minute aim.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
