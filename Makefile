@@ -5,6 +5,7 @@ PLACED_ODB = build/flow/results/asap7/epdcch_bd/base/3_place.odb
 
 include Makefile.flow
 include Makefile.checks
+include Makefile.eco
 
 .PHONY: help model cases cases_check bench mutants early ci signoff
 

@@ -285,5 +285,33 @@ The parity of the first ``A`` decoded bits is the CRC of TS 36.212, clause
 ``a(0)`` first, parity bit 0 being the coefficient of ``D^15``. The
 received parity ``a(A) .. a(A+15)`` is compared with it XOR each enabled
 RNTI, ``a(A)`` against the RNTI's most significant bit (TS 36.212, clause
-5.3.3.2). The lowest-numbered enabled RNTI that matches gives a hit. A
-decode gives at most one hit.
+5.3.3.2). These are the unmasked compares.
+
+A UE configured for transmit antenna selection also receives DCI whose
+CRC is scrambled with the antenna selection mask of its antenna port on
+top of the RNTI (TS 36.212, clause 5.3.3.2). The mask of port 0 is all
+zeros, so its grants match an unmasked compare. The mask of port 1 flips
+``a(A+15)``, the bit compared with the RNTI's least significant bit, so a
+port-1 grant matches the masked compare, which takes each enabled RNTI
+XOR 0x0001 in place of the RNTI. Masked compares are made only for a
+decode of payload size index 0 (``size0``, which software sets to the
+size of formats 0 and 1A) whose stream was searched with ``ant_sel`` set
+in the carrier's active table. Decodes of size indices 1 and 2, and every
+decode of a carrier with ``ant_sel`` clear, have the unmasked compares
+alone.
+
+The compares are taken in this order: the unmasked compares of the
+enabled RNTIs in index order, then the masked compares in index order.
+The first that matches gives the hit and its RNTI index, so a decode gives
+at most one hit. Setting ``ant_sel`` can add hits but never changes a hit
+that the decode gives without it. An unmasked and a masked compare can
+both match only when two enabled RNTIs differ in bit 0 alone (0x003C and
+0x003D). A port-1 grant of the first then reads as a port-0 grant of the
+second, and the hit record flags the case so that software can decide
+from the DCI content.
+
+Each decode carries its own ``ant_sel`` through the decoder with its tag,
+payload size and RNTIs, so a commit or the next carrier's stream does not
+change the compares of a decode already under way. A masked hit is
+counted like any other hit, in HITS and in its stream's done record.
+DECODES and the done record keep their meaning.

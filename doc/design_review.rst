@@ -156,3 +156,76 @@ plusargs. A run that does not pass yet is listed in ``tb/pending`` or
        logic, the port gating and the gate enables all take the
        registered reset. The minimum reset length includes its latency.
      - ``test=resets``
+
+Release 1.1
+-----------
+
+The change that adds the antenna selection mask as a functional ECO
+(specification, Release 1.1) was reviewed in the same way, against the
+requirements and the block as released. An ordinary decode, a commit
+during a search, a stalled result port, the resets, scan shift and the
+next stream arriving during the last decode were worked through without a
+fault, and RNTI XOR 0x0001 was confirmed to flip the last parity bit. The
+cases below were found and fixed in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR16
+     - high
+     - The ECO's detailed route would not keep the other nets in place. The
+       routing step's delay-cell ECO, tried on run ``clean2``, went back
+       over the whole block and was stopped at 40% of its first pass with
+       1,015 markers. The router can also stop with DRT-1231 at nets that
+       were not touched, and a reroute moves slack by several
+       picoseconds, more than the hold margin of +3.0 ps at FF.
+     - Only the touched nets are routed again, and the script handles a
+       stop on DRT-1231. If only a full detailed route converges, it is
+       taken with the closure steps after it. The run record says which
+       route was taken and how many nets were rerouted.
+     - ``frozen`` figure ``nets_rerouted`` in the ECO's sign-off run, and
+       the ECO run record (``runs/``)
+   * - DR17
+     - high
+     - Only the cells of the new function were allowed, so hold could
+       not be repaired. The new shadow-to-active copy registers and their
+       scan steps are paths of the same kind as the block's worst hold
+       paths (+3.0 and +3.1 ps at FF, reached by repair), and a new flop
+       on a leaf of its own gets chain neighbours on other leaves, which
+       release 1.0 removed by reordering its chains for hold.
+     - Delay cells at new data and scan inputs and size or
+       threshold-voltage swaps of existing cells are allowed and counted
+       in the ECO's targets. Every new flop is stitched between flops of
+       its own leaf, and a new leaf buffer is driven from the net above
+       the leaf.
+     - Hold at FF in ``func`` and ``shift`` in the ECO's sign-off run, and
+       ``scan_shift`` on the ECO netlist
+   * - DR18
+     - medium
+     - A build from a clean checkout cannot start the ECO from the
+       release 1.0 layout, because the detailed router does not repeat
+       its passes (runs ``clean3`` and ``clean4`` differ by 2.2 ps of
+       setup and 67 um of wire). The ``frozen`` figures and the margins
+       would describe a start that was never released.
+     - The ECO starts from the database that the same ``make signoff``
+       builds and signs off with the release 1.0 configuration, and is
+       judged against that run. Release 1.1 is handed off as a complete
+       set of views.
+     - Release run of 1.1 (both configurations in one ``make signoff``)
+       and the hand-off views of release 1.1
+   * - DR19
+     - medium
+     - Two enabled RNTIs that differ only in bit 0 (0x003C and 0x003D)
+       make a port-1 grant of the first read as a port-0 grant of the
+       second, and software cannot tell the two apart.
+     - Hit record bit data[57] is set when an unmasked and a masked
+       compare of the decode both matched. The compare order stays as it
+       is.
+     - Bench case with RNTI0 = 0x003C, RNTI1 = 0x003D, ``ant_sel`` set
+       and a port-1 grant of RNTI0

@@ -95,12 +95,19 @@ tag[10:7]      subframe
 tag[6]         set
 tag[5:3]       aggregation level as log2 (0 for 1 to 5 for 32)
 tag[2:0]       candidate ``m``
-data[63:62]    index of the matching RNTI
+data[63:62]    index of the RNTI that gave the hit
 data[61:60]    payload size index
-data[59:56]    zero
+data[59:58]    zero
+data[57]       1 when an unmasked and a masked compare of the decode
+               both matched, else 0
+data[56]       1 when the hit came from a masked compare, else 0
 data[55:0]     payload, ``a(0)`` in bit 55, ``a(A-1)`` in bit ``56 - A``,
                lower bits zero
 =============  =====================================================
+
+The masked compares and their order are defined in the decoding algorithm
+chapter (CRC and RNTI). Because the unmasked compares come first, a hit
+with data[57] set has data[56] clear.
 
 Done record:
 
@@ -166,7 +173,7 @@ offset  name          fields
                       bits 3:0, 7:4, 11:8, 15:12, 19:16, 23:20 (0 to 8)
 0x14    SET1_CAND     as SET0_CAND
 0x18    C_RNTI        15:0 ``n_rnti`` for the search space and ports
-0x1C    RNTI_ENABLE   3:0 enable of RNTI0 to RNTI3
+0x1C    RNTI_ENABLE   3:0 enable of RNTI0 to RNTI3, 8 ``ant_sel``
 0x20    RNTI0         15:0
 0x24    RNTI1         15:0
 0x28    RNTI2         15:0
@@ -180,6 +187,16 @@ offset  name          fields
 ...     ...           ...
 0x7C    PAIR15        as PAIR0
 ======  ============  ====================================================
+
+``ant_sel`` turns on the antenna selection masks for the carrier's
+decodes of payload size index 0 (decoding algorithm chapter, CRC and
+RNTI). Like every table field it is written and read back in the shadow
+table, takes effect at commit and resets to 0, and no value of it makes a
+table illegal. Bits 7:4 and 31:9 of RNTI_ENABLE are reserved.
+
+Release 1.0 has no antenna selection. In that release bit 8 of
+RNTI_ENABLE is reserved (it reads as 0 and ignores writes), no masked
+compare is made and data[57:56] of every hit record are zero.
 
 Commit
 ~~~~~~

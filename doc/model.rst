@@ -44,6 +44,18 @@ otherwise (noise, streams that are not searched, candidates on
 ``SYNC_PAIRS`` in subframes 0 and 5). The generator also refuses an APB
 access whose outcome would depend on how far a stream in flight has got.
 
+Antenna selection
+-----------------
+
+For release 1.1 the model makes the masked compares of the decoding
+algorithm chapter, in the order given there. With the RNTI index of a hit
+it returns whether the hit came from a masked compare and whether
+compares of both kinds matched, which give data[56] and data[57] of the
+hit record. The model counts a masked hit like any other. Its transmitter
+scrambles the CRC of a port-1 grant with the RNTI XOR 0x0001, so that a
+case can place one. With ``ant_sel`` clear the model gives the records of
+release 1.0.
+
 Running
 -------
 

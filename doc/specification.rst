@@ -61,9 +61,9 @@ Units
      - Wrappers of the kit's macros, each with its read data registered
        at the macro's pins.
 
-Every decode job carries its own tag, payload size and RNTIs through the
-decoder, because the next carrier streams in while the last decode of the
-previous carrier is still in the decoder.
+Every decode job carries its own tag, payload size, RNTIs and ``ant_sel``
+through the decoder, because the next carrier streams in while the last
+decode of the previous carrier is still in the decoder.
 
 Memories
 --------
@@ -274,3 +274,58 @@ bank added to the workload's power. Signal routing uses M1 to M7.
 
 LVT is the primary threshold (flops and clock tree). RVT and SLVT are
 loaded, with SLVT at most 28% of the cells.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the antenna selection mask (``ant_sel`` in the interface
+chapter, masked compares in the decoding algorithm chapter) as a
+functional ECO on the signed-off layout of release 1.0. The RTL,
+constraints and flow scripts of release 1.0 stay as they are, so that
+``make signoff`` still builds and signs off the release 1.0 database with
+its own configuration. The RTL and test changes of release 1.1 are a
+patch in ``eco/``, which make applies to a copy of the sources, and the
+ECO itself is a script on the routed database.
+
+The ECO starts from the routed database that the same ``make signoff``
+has just built and signed off with the release 1.0 configuration, and it
+is judged against that run's figures. The detailed router does not repeat
+its passes exactly, so this start differs from the release 1.0 layout by
+a few picoseconds in its routing. Release 1.1 is therefore handed off as a
+complete set of views, for the chip to verify again, and not as a change
+to the views of release 1.0. The ECO has its own sign-off configuration, a
+variant of ``epdcch_bd`` that includes the same locked limits, names the
+start database in its ``[frozen]`` table and sets its own targets for
+cells added, moved and removed and for nets rerouted. Its ``rtl`` and
+``equiv`` checks hold the final netlist to the patched RTL, and its
+``frozen`` check compares the final layout with the start and gives those
+four figures. A ``make signoff`` from a clean checkout builds the frozen
+design and then the ECO, with no step by hand.
+
+No cell of the start database is moved or removed, apart from the filler
+cells in the sites that new cells take. Cells are added for the new
+function and for its repair. The repair may add delay cells at new data
+and scan inputs and swap the size or threshold voltage of existing cells,
+judged at FF and SS on extracted parasitics as the routing step's ECO
+does.
+
+Every new register is a scan flop, stitched into the chain between two
+flops of the same clock leaf. Its clock pin joins that leaf when the
+leaf's slew allows it. Otherwise a new leaf buffer is driven from the net
+above the leaf and placed beside the existing leaf buffer, as the SRAM
+clock buffers are. A chain that crosses leaves or branches needs hold
+repair, which release 1.0 avoided by reordering its chains.
+
+Only the nets that the ECO touches are routed again, by an incremental
+global route and a detailed route of those nets. The detailed router can
+go back over the whole block, or stop with DRT-1231 at nets that were not
+touched, and the routing script handles that case. If only a full
+detailed route converges, it is taken together with the closure steps
+that follow it. The run record says which route was taken and how many
+nets were rerouted.
+
+The constraints, budgets and limits are those of release 1.0. The margins
+of the start are thin (runs ``clean3`` and ``clean4`` of release 1.0 gave
+hold +3.0 ps at FF, setup +7.3 and +9.5 ps at SS and a worst clock slew of
+57.4 ps against 60 ps at TT), so the new registers are placed on paths
+with room wherever there is a choice.
