@@ -316,13 +316,15 @@ above the leaf and placed beside the existing leaf buffer, as the SRAM
 clock buffers are. A chain that crosses leaves or branches needs hold
 repair, which release 1.0 avoided by reordering its chains.
 
-Only the nets that the ECO touches are routed again, by an incremental
-global route and a detailed route of those nets. The detailed router can
-go back over the whole block, or stop with DRT-1231 at nets that were not
-touched, and the routing script handles that case. If only a full
-detailed route converges, it is taken together with the closure steps
-that follow it. The run record says which route was taken and how many
-nets were rerouted.
+Only the nets that the ECO touches are routed again. The detailed router
+cannot do that on the routed database itself: read from it, its first pass
+goes over the whole block and raises markers on the unchanged layout. The
+touched nets are therefore routed in a scratch design in which every other
+net is held as a special net with its exact shapes, and only their new
+wiring is written back into the database. A held net that blocks a new
+cell's pins, or that the router's markers name, is routed again with them.
+The run record gives the count of nets rerouted, which the ``frozen``
+check of the ECO's sign-off run also reports.
 
 The constraints, budgets and limits are those of release 1.0. The margins
 of the start are thin (runs ``clean3`` and ``clean4`` of release 1.0 gave

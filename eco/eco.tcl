@@ -386,13 +386,8 @@ foreach chain $chains {
 close $stream
 
 # sizing
-# The copied cones come from the patched synthesis, unbuffered. Slew, capacitance and fanout are repaired on
-# placement estimates with every start cell and net held, so that only the new cells and nets change. Setup and hold
-# are judged on extracted parasitics once routed (eco/repair.tcl).
-set new_names [dict create]
-foreach cell $::eco_cells {
-  dict set new_names [$cell getName] 1
-}
+# The new cells come from the change's gate list, unbuffered. Slew, capacitance and fanout are repaired on placement
+# estimates with every start cell and net held, so that only the new cells and nets change.
 set held_insts {}
 foreach inst [$block getInsts] {
   if {[dict exists $::start_insts [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -409,6 +404,73 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# A start net that took new loads keeps them only while its slew at SS stays well inside the limit of 320 ps;
+# otherwise the new loads move behind a buffer of their own, so that the start net is loaded as before. In the first
+# trial a context register's QN, with a masked compare and a shift input on it, reached 0.3461 ns once extracted.
+set eco_slew_ceiling 250
+proc eco_net_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews -scenes slow -digits 1 [$iterm getName]
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} [sta::redirect_string_end]] {
+      if {$value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+set buffered 0
+foreach net [dict values $::eco_touched] {
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $::start_insts [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {![llength $new_loads]} {
+    continue
+  }
+  set slew [eco_net_slew $net]
+  if {$slew <= $eco_slew_ceiling} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_buffer_$buffered]
+  set behind [odb::dbNet_create $block eco_net_buffer_$buffered]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $behind
+  set xs {}
+  set ys {}
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $behind
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $net setDoNotTouch 1
+  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_cells $buffer
+  utl::info FLW 982 "[$net getName] reached [format %.1f $slew] ps at SS: its [llength $new_loads] new loads move behind [$buffer getName]"
+  incr buffered
+}
+if {$buffered} {
+  eco_legalise
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 foreach inst $held_insts {
   $inst setDoNotTouch 0
 }
@@ -438,6 +500,10 @@ utl::info FLW 981 "[llength $::eco_cells] cells added, [dict size $::eco_touched
 orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
 write_def $::env(RESULTS_DIR)/6_eco_grt.def
-set stream [open $::env(RESULTS_DIR)/6_eco_cells.txt w]
-puts $stream [join [lmap cell $::eco_cells {$cell getName}] "\n"]
+# new cells and their outlines, for the route (eco/hold_nets.py)
+set stream [open $::env(RESULTS_DIR)/6_eco_grt_keepout.txt w]
+foreach cell $::eco_cells {
+  set box [$cell getBBox]
+  puts $stream "[$cell getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
 close $stream

@@ -4,10 +4,13 @@ The router then routes only the nets that lost their wires, and checks their wir
 it can neither move nor take as its own work (the recipe of 'signoff help closing', ECOs). Each shape keeps its exact
 extent: ends carry their extension explicitly, and the COREWIRE shape stops the router from adding its own. Usage:
 
-    hold_nets.py IN.def OUT.def TECH.lef [RELEASE]
+    hold_nets.py IN.def OUT.def TECH.lef KEEPOUT [RELEASE]
 
-A held net that a router marker names next to a net being routed can block its pin (a wire of the start layout over
-a new cell's pin). Nets listed in RELEASE, one a line, are routed again instead of held.
+Some nets are routed again instead of held, and OUT.def.released lists them. A held wire over a new cell's pins or its
+M2 shapes is fixed to the router as much as the cell is, and it did not report the shorts between them (an M2 clock
+wire over a new gate's pin in the first trial). So a net with wires or vias on M1 or M2 within reach of a new cell's
+outline (one a line in KEEPOUT: name, then its box in DEF units) is released, and so is every net listed in RELEASE (those that a
+router marker names).
 """
 import re
 import sys
@@ -24,6 +27,50 @@ def entries(lines):
         if start is not None and line.rstrip().endswith(';'):
             yield start, index, ' '.join(lines[start:index + 1])
             start = None
+
+
+class Keepout:
+    """New cells' outlines, with the reach of an M1 wire or a via's M1 enclosure around them."""
+    REACH = 72
+    BUCKET = 2000
+
+    def __init__(self, path):
+        self.buckets = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) != 5:
+                continue
+            box = tuple(int(value) for value in words[1:5])
+            for bx in range((box[0] - self.REACH) // self.BUCKET, (box[2] + self.REACH) // self.BUCKET + 1):
+                for by in range((box[1] - self.REACH) // self.BUCKET, (box[3] + self.REACH) // self.BUCKET + 1):
+                    self.buckets.setdefault((bx, by), []).append(box)
+
+    def near(self, left, bottom, right, top):
+        for bx in range(left // self.BUCKET, right // self.BUCKET + 1):
+            for by in range(bottom // self.BUCKET, top // self.BUCKET + 1):
+                for box in self.buckets.get((bx, by), ()):
+                    if (left < box[2] + self.REACH and box[0] - self.REACH < right
+                            and bottom < box[3] + self.REACH and box[1] - self.REACH < top):
+                        return True
+        return False
+
+    def touches(self, converted):
+        """True if the special net's wires on M1 or M2, or its vias onto them, come near a new cell."""
+        for match in re.finditer(r'NEW (M1|M2) (\d+)(?: \+ SHAPE \w+)? \( (-?\d+) (-?\d+) (-?\d+) \) '
+                                 r'\( (-?\d+) (-?\d+) (-?\d+) \)', converted.replace('+ ROUTED ', 'NEW ')):
+            width, x1, y1, e1, x2, y2, e2 = (int(value) for value in match.groups()[1:])
+            half = width // 2
+            if x1 == x2:
+                box = (x1 - half, min(y1, y2) - max(e1, e2), x1 + half, max(y1, y2) + max(e1, e2))
+            else:
+                box = (min(x1, x2) - max(e1, e2), y1 - half, max(x1, x2) + max(e1, e2), y1 + half)
+            if self.near(*box):
+                return True
+        for match in re.finditer(r'NEW (?:M1|M2) 0 \( (-?\d+) (-?\d+) \) \S+', converted.replace('+ ROUTED ', 'NEW ')):
+            x, y = int(match.group(1)), int(match.group(2))
+            if self.near(x, y, x, y):
+                return True
+        return False
 
 
 def unrouted(entry):
@@ -138,8 +185,9 @@ def default_widths(path, units):
 
 
 def main():
-    source, target, tech = sys.argv[1:4]
-    release = set(open(sys.argv[4]).read().split()) if len(sys.argv) > 4 else set()
+    source, target, tech, keepout_path = sys.argv[1:5]
+    release = set(open(sys.argv[5]).read().split()) if len(sys.argv) > 5 else set()
+    keepout = Keepout(keepout_path)
     lines = open(source).read().split('\n')
     units = int(next(line for line in lines if line.startswith('UNITS DISTANCE MICRONS')).split()[3])
     widths = default_widths(tech, units)
@@ -151,20 +199,23 @@ def main():
 
     kept = []
     held = []
-    released = 0
+    released = []
     for first, last, text in entries(lines[net_start + 1:net_end]):
         entry = lines[net_start + 1 + first:net_start + 2 + last]
-        if text.split()[1] in release:
-            kept.append(unrouted(entry))
-            released += 1
-            continue
+        name = text.split()[1]
         converted = special(text, widths, rules)
-        if converted is None:
+        if name in release or (converted is not None and keepout.touches(converted)):
+            kept.append(unrouted(entry))
+            released.append(name)
+        elif converted is None:
             kept.append('\n'.join(entry))
         else:
             held.append(converted)
-    if released != len(release):
-        sys.exit('{} of the {} nets to release are not in the design'.format(len(release) - released, len(release)))
+    missing = release - set(released)
+    if missing:
+        sys.exit('nets to release that the design does not have: ' + ' '.join(sorted(missing)))
+    with open(target + '.released', 'w') as stream:
+        stream.write('\n'.join(released) + ('\n' if released else ''))
 
     count = int(lines[special_start].split()[1])
     output = (lines[:special_start] + ['SPECIALNETS {} ;'.format(count + len(held))]
@@ -172,7 +223,8 @@ def main():
               + ['NETS {} ;'.format(len(kept))] + kept + lines[net_end:])
     with open(target, 'w') as stream:
         stream.write('\n'.join(output))
-    print('{} nets held as special nets, {} left to route, {} of them released'.format(len(held), len(kept), released))
+    print('{} nets held as special nets, {} left to route, {} of them released'.format(len(held), len(kept),
+                                                                                    len(released)))
 
 
 main()

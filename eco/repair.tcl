@@ -167,6 +167,12 @@ if {[llength $inserted]} {
 }
 stage_report $::env(ECO_REPAIR_OUTPUT)
 
+set stream [open $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_keepout.txt w]
+foreach cell $inserted {
+  set box [$cell getBBox]
+  puts $stream "[$cell getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $stream
 set stream [open $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_touched.txt w]
 puts -nonewline $stream [join [lsort -unique $touched] "\n"]
 close $stream

@@ -1,71 +1,113 @@
-"""Puts the wiring of the nets that the ECO's scratch route made into the DEF of the ECO database.
+"""Puts the wiring of the nets that the ECO's scratch route made into the ECO's database, for openroad -python.
 
-    splice_nets.py DESIGN.def ROUTED.def OUT.def [RELEASED]
+    splice_nets.py DESIGN.odb ROUTED.def OUT.odb [RELEASED]
 
-Every net of ROUTED.def's NETS section replaces the entry of the same name in DESIGN.def, and vias that only
-ROUTED.def defines are added. Every other line of DESIGN.def is kept as it is. Only the nets listed in RELEASED may
-have wires in DESIGN.def already.
+Every net of ROUTED.def's NETS section gets its wiring there; nets listed in RELEASED lose their old wires first, and
+any other net must have none. The database keeps its hierarchy, which a database read from DEF would lose.
 """
+import re
 import sys
 
+import odb
 
-def section(lines, name):
-    start = next(index for index, line in enumerate(lines) if line.startswith(name + ' '))
-    end = lines.index('END ' + name)
-    return start, end
+TOKEN = re.compile(r'\(|\)|[^\s()]+')
 
 
-def entries(lines):
-    result = {}
-    order = []
-    start = None
-    for index, line in enumerate(lines):
-        if start is None and line.startswith('    - '):
-            start = index
-        if start is not None and line.rstrip().endswith(';'):
-            name = lines[start].split()[1]
-            result[name] = lines[start:index + 1]
-            order.append(name)
-            start = None
-    return result, order
+def net_entries(path):
+    lines = open(path).read().split('\n')
+    start = next(index for index, line in enumerate(lines) if line.startswith('NETS '))
+    end = lines.index('END NETS')
+    entry = []
+    for line in lines[start + 1:end]:
+        if line.startswith('    - '):
+            entry = [line]
+        else:
+            entry.append(line)
+        if line.rstrip().endswith(';'):
+            yield ' '.join(entry)
+
+
+def encode(block, tech, net, text):
+    tokens = TOKEN.findall(text.strip().rstrip(';'))
+    if 'ROUTED' not in tokens:
+        return False
+    rule = None
+    if 'NONDEFAULTRULE' in tokens:
+        rule = block.findNonDefaultRule(tokens[tokens.index('NONDEFAULTRULE') + 1])
+    wiring = tokens[tokens.index('ROUTED') + 1:]
+    paths = [[]]
+    for token in wiring:
+        if token == 'NEW':
+            paths.append([])
+        else:
+            paths[-1].append(token)
+
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for path in paths:
+        layer = tech.findLayer(path[0])
+        taper = len(path) > 1 and path[1] == 'TAPER'
+        if rule is not None and not taper:
+            encoder.newPath(layer, 'ROUTED', rule.getLayerRule(layer))
+        else:
+            encoder.newPath(layer, 'ROUTED')
+        position = 2 if taper else 1
+        last = None
+        while position < len(path):
+            token = path[position]
+            if token == '(':
+                close = path.index(')', position)
+                values = path[position + 1:close]
+                x = last[0] if values[0] == '*' else int(values[0])
+                y = last[1] if values[1] == '*' else int(values[1])
+                last = (x, y)
+                if len(values) > 2:
+                    encoder.addPoint(x, y, int(values[2]))
+                else:
+                    encoder.addPoint(x, y)
+                position = close + 1
+            elif token == 'RECT':
+                close = path.index(')', position + 1)
+                encoder.addRect(*(int(value) for value in path[position + 2:close]))
+                position = close + 1
+            else:
+                via = tech.findVia(token)
+                if via is not None:
+                    encoder.addTechVia(via)
+                elif block.findVia(token) is not None:
+                    encoder.addVia(block.findVia(token))
+                else:
+                    sys.exit('via {} of net {} is not in the database'.format(token, net.getName()))
+                position += 1
+    encoder.end()
+    return True
 
 
 def main():
     design_path, routed_path, output_path = sys.argv[1:4]
     released = set(open(sys.argv[4]).read().split()) if len(sys.argv) > 4 else set()
-    design = open(design_path).read().split('\n')
-    routed = open(routed_path).read().split('\n')
+    database = odb.dbDatabase.create()
+    odb.read_db(database, design_path)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
 
-    net_start, net_end = section(routed, 'NETS')
-    routed_nets, _ = entries(routed[net_start + 1:net_end])
-    via_start, via_end = section(routed, 'VIAS')
-    routed_vias, routed_via_order = entries(routed[via_start + 1:via_end])
-
-    design_via_start, design_via_end = section(design, 'VIAS')
-    design_vias, design_via_order = entries(design[design_via_start + 1:design_via_end])
-    for name in routed_via_order:
-        if name in design_vias and design_vias[name] != routed_vias[name]:
-            sys.exit('via {} differs between the two DEFs'.format(name))
-    added_vias = [name for name in routed_via_order if name not in design_vias]
-
-    design_net_start, design_net_end = section(design, 'NETS')
-    design_nets, design_net_order = entries(design[design_net_start + 1:design_net_end])
-    missing = sorted(set(routed_nets) - set(design_nets))
-    if missing:
-        sys.exit('nets routed in scratch but not in the design: ' + ' '.join(missing[:10]))
-    for name in routed_nets:
-        if name not in released and any('ROUTED' in line for line in design_nets[name]):
-            sys.exit('net {} has wires in the design already'.format(name))
-
-    vias = [line for name in design_via_order + added_vias
-            for line in (design_vias.get(name) or routed_vias[name])]
-    nets = [line for name in design_net_order for line in (routed_nets.get(name) or design_nets[name])]
-    output = (design[:design_via_start] + ['VIAS {} ;'.format(len(design_via_order) + len(added_vias))] + vias
-              + design[design_via_end:design_net_start] + [design[design_net_start]] + nets
-              + design[design_net_end:])
-    with open(output_path, 'w') as stream:
-        stream.write('\n'.join(output))
-    print('{} nets take their new wiring, {} vias added'.format(len(routed_nets), len(added_vias)))
+    spliced = 0
+    for text in net_entries(routed_path):
+        name = text.split()[1]
+        net = block.findNet(name)
+        if net is None:
+            sys.exit('net {} of the scratch route is not in the database'.format(name))
+        if 'ROUTED' not in text:
+            continue
+        if net.getWire() is not None:
+            if name not in released:
+                sys.exit('net {} has wires in the database already'.format(name))
+            odb.dbWire.destroy(net.getWire())
+        encode(block, tech, net, text)
+        spliced += 1
+    odb.write_db(database, output_path)
+    print('{} nets take their new wiring, {} of them released start nets'.format(spliced, len(released)))
 
 
 main()

@@ -216,10 +216,19 @@ foreach net [$block getNets] {
       }
     }
   }
+  # a routed database: the wire's paths and vias (decoder opcodes 0 to 3 open a path, 7 is a technology via)
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != 12} {set opcode [$decoder next]} {
+      set layer ""
+      if {$opcode <= 3} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode == 7} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      }
+      if {$layer ne "" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
         incr above
       }
     }

@@ -1,4 +1,5 @@
-# picture of a database for runs/ (env: PICTURE_ODB, PICTURE_PNG, PICTURE_WIDTH)
+# picture of a database for runs/ (env: PICTURE_ODB, PICTURE_PNG, PICTURE_WIDTH, and PICTURE_MARK, a file of instance
+# names, one a line, to highlight)
 read_db $::env(PICTURE_ODB)
 
 # the grid straps and the supply pins on them hide everything below, so
@@ -13,6 +14,12 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbBPin_destroy $bpin
       }
     }
+  }
+}
+
+if {[info exists ::env(PICTURE_MARK)]} {
+  foreach name [split [string trim [exec cat $::env(PICTURE_MARK)]] "\n"] {
+    gui::highlight_inst [lindex [split $name " "] 0] 0
   }
 }
 

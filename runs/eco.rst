@@ -1,0 +1,140 @@
+Release 1.1: the antenna selection ECO
+======================================
+
+Release 1.1 adds the antenna selection mask (``RNTI_ENABLE`` bit 8) as a
+functional ECO on the routed database of release 1.0. The RTL and bench
+change is ``eco/antenna_selection.patch``; ``make`` applies it to a copy
+of the sources in ``build/eco/src``. The ECO itself is
+``eco/antenna_selection.tcl`` (the cells of the change) run by
+``eco/eco.tcl`` (placement, clock, scan, sizing, global route),
+``eco/route.tcl`` with ``eco/hold_nets.py`` and ``eco/splice_nets.py``
+(detailed route of the touched nets), ``eco/repair.tcl`` (setup and hold
+on extracted parasitics) and ``eco/fill.tcl``, in that order, from
+``Makefile.eco``. Its sign-off configuration is
+``signoff/epdcch_bd_eco.toml``.
+
+The trials below all start from the routed database of run ``clean4``
+(``43fcd3c``), since a whole ``make signoff`` takes about three hours.
+They were run from the working tree; the clean-checkout run that builds
+release 1.0 and the ECO in one make has not been made yet.
+
+The change as cells
+-------------------
+
+The first attempt derived the change from the netlists: synthesize the
+patched RTL, hash every net's fan-in cone down to registers and ports in
+both netlists, and copy only the cones that the start database did not
+already compute. It failed at once. Synthesis maps each changed module
+afresh, so the cones of ``config_regs``, ``gather`` and ``decoder`` all
+hashed differently (2,464, 1,886 and 2,289 register inputs, and some
+inputs of ``u_pilot`` and the tone banks through the module boundaries),
+although only a few of them compute anything new.
+
+The change is therefore written by hand, on the start database's
+registers (found by name) and module ports, which keep their polarity.
+Every flop of the synthesis holds the next value from its D pin and gives
+its complement on QN, so a register's value is taken as the inverse of
+its QN net. ``equiv`` and ``rtl`` of the ECO's sign-off run hold the
+result to the patched RTL. The patch is written so that the change lands
+on few nets: ``ant_sel`` has a register of its own beside the
+``RNTI_ENABLE`` word in each shadow and active table, bit 8 of
+``reg_read_data`` is set by a term of its own, and ``ant_sel`` is bit 123
+of the job context, ahead of ``final_job``, so that no other context bit
+changes its index.
+
+============================================  =========================================
+part                                          cells
+============================================  =========================================
+``ant_sel`` in 5 shadow and 5 active tables   10 scan flops, 5 inverters
+``cur_ant_sel``                               5 NOR2, 1 OR5
+``RNTI_ENABLE`` read-back                     decoder of the address, 12 cells
+``job_ant_sel`` in ``gather``                 1 scan flop, the AO21 and AND2 of ``job_rnti_enable[0]``, 1 inverter
+context bit 123 in three stages               3 scan flops, 2 inverters
+masked compares (4 RNTIs x 16 bits)           16 XOR for parity against remainder, 64 XOR/XNOR, 20 AND
+``hit``, ``rnti_index``, ``masked``, ``both`` 2 scan flops, 15 cells
+``push_record[57:56]``                        3 cells; the FIFO slots and port register of these bits exist since 1.0, tied low
+============================================  =========================================
+
+In all, 188 cells, 16 of them scan flops, and 12 start registers whose D
+pin moves to a new net (``hit``, ``rnti_index[1:0]``, ``reg_read_data[8]``
+and the eight slot bits). The ties that drove the slot bits stay in
+place, unloaded.
+
+Placement, clock and scan
+-------------------------
+
+The fillers are removed and each new cell starts at the mean of the
+placed cells that it connects to; the legaliser then places only the new
+cells, with every start cell locked. In trial 1 the largest move was
+1.8 um.
+
+Each new flop joins a clock leaf of its own clock gate (or of the root
+clock), the nearest whose worst slew at TT stays at most 50 ps with it;
+no new leaf buffer was needed. The leaves took their flops at 8.1 to
+19.3 ps. Each new flop is stitched into a chain between two consecutive
+flops of the same leaf (for ``masked`` and ``both``, flops of
+``u_softbit_rf`` on the crc leaf), and the chain list is rewritten for
+``scan_shift``.
+
+Detailed route
+--------------
+
+The router does not serve an ECO on the routed database. Read from
+``clean4``'s final database with nothing changed, its first pass went
+over the whole block at 10 threads and reported 1,008 markers at 30% of
+the pass after 8 min and 35 GB. With one buffer inserted it reported
+1,543 markers at 60% after 19 min. Later passes would rip up nets of the
+start layout to clear those markers.
+
+The touched nets are therefore routed in a scratch design
+(``eco/route.tcl``): the database is written as DEF, every net that keeps
+its wires becomes a special net with the same shapes
+(``eco/hold_nets.py``: each end carries its extension, and the shape type
+stops the router from extending it again), and the router routes the
+remaining nets against them. Their new wiring is then encoded into the
+database (``eco/splice_nets.py``). Two details decided this:
+
+- A first conversion wrote a 1 nm wide patch as a wire of width 1, whose
+  box has no width; the router crashed reading it (signal 11 in
+  ``io::Parser::updateNetRouting``). Patches are now written across their
+  even side.
+- Rebuilding the database from the spliced DEF lost its hierarchy (565
+  module instances), and the timing session could not find the names of
+  the extracted SPEF. The wiring is now put into the start database
+  itself.
+
+In trial 1 the scratch route took 408 nets: 1,280 markers after the first
+pass, 3 after the third, all shorts between a new net and a held one that
+the router could not move. With those three held nets released the route
+ended with 0 markers in 6 min (14 threads, 14 GB).
+
+Trial 1
+-------
+
+Signed off with the ECO's configuration, trial 1 passed 23 checks:
+``equiv`` and ``rtl`` (the final netlist equals the patched RTL),
+``gatesim`` (the patched bench on both netlists), ``bench``,
+``coverage``, ``mutants``, ``slack`` (setup +9.3 ps at SS, hold +3.0 ps
+at FF), ``clocks`` (worst clock slew 57.3 ps at TT), ``power`` and ``ir``
+among them. It failed these:
+
+- ``lvs`` (32 shorts) and ``routing`` (51 M2 shorts and spacing markers).
+  Held wires on M1 and M2 ran over the new cells, whose sites had been
+  fillers: a clock leaf's M2 wire over a new XOR's pin, and a data wire
+  against a new flop's M2 shapes. The router reported none of these,
+  since a held wire is as fixed to it as the cell. From trial 2 every
+  held net with wires or vias on M1 or M2 within 72 nm of a new cell is
+  routed again.
+- ``electrical``: 4 pins over the slew limit at SS, the worst a new XOR
+  input at 0.3461 ns against 0.32, on the QN net of a context register
+  that also drives a shift input. The start nets stayed held while repair
+  ran, so nothing could buffer them. From trial 2 a start net whose slew
+  at SS exceeds 250 ps with its new loads hands those loads to a buffer of
+  their own.
+- ``goals``: 366 nets rerouted against the target of 300, which had
+  counted only the 178 touched start nets. ``frozen`` failed on an
+  exception for filler cells that matched no change, since the check
+  leaves fillers out; the exception is gone.
+- ``drc``: 2 M2 corner-to-corner spacing markers, at the same places as
+  the routing markers.
+- ``record``: the ECO's configuration had no row in ``runs/signoff.csv``.
