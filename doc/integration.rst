@@ -25,6 +25,35 @@ worst clock pin at 57.4 ps, and 67 um more wire. Views rebuilt from a
 checkout therefore match this chapter's figures to that degree, not
 exactly.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the antenna selection mask (``RNTI_ENABLE`` bit 8 and
+hit record bits 56 and 57, interface chapter) as an ECO on the layout of
+release 1.0. No port, pin, outline, macro or supply changes, and the
+register map changes only in bit 8 of ``RNTI_ENABLE``. Software that
+leaves ``ant_sel`` clear sees release 1.0's behaviour.
+
+The ECO starts from the database that the same ``make signoff`` builds
+for release 1.0, whose routing differs from release 1.0's by a few
+picoseconds (see above). Release 1.1 is therefore handed off as a
+complete set of views, built from the ECO layout by ``make handoff_eco``
+in the same form as those of release 1.0 below, and they replace those
+of release 1.0 in the chip; no view of 1.0 carries over. The chip's own
+timing and verification have to be run again on them.
+
+Release 1.1 is not signed off yet, and its views have not been built:
+the ECO has run on the database of run ``clean4`` from the working tree,
+not in one ``make signoff`` from a clean checkout. On ``clean4``'s
+database the ECO added 189 cells (16 scan flops among them, on the clock
+leaves and in the scan chains of their neighbours), moved or removed
+none, and routed 749 nets again. In sign-off's figures, setup at SS
+stayed at +9.5 ps, hold at FF at +3.0 ps, the worst clock slew at 57.4 ps
+at TT and the supply drop at 0.85%, and power rose from 58.10 to
+58.12 mW (``runs/eco.rst``, trial 3). The scan chains take the 16 new
+flops: chains 0, 3, 4, 5 and 7 gain 1, 7, 5, 1 and 2 flops, and the chain
+list is written by the ECO (``scan_chains.txt`` in the ECO's reports).
+
 Hand-off views
 --------------
 

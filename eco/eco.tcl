@@ -406,8 +406,9 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # A start net that took new loads keeps them only while its slew at SS stays well inside the limit of 320 ps;
-# otherwise the new loads move behind a buffer of their own, so that the start net is loaded as before. In the first
-# trial a context register's QN, with a masked compare and a shift input on it, reached 0.3461 ns once extracted.
+# otherwise the new loads move behind a buffer of their own beside the driver, so that the start net is loaded
+# almost as before. In the first trial a context register's QN, with a masked compare and a shift input on it,
+# reached 0.3461 ns once extracted; with the buffer beside the new loads it still reached 0.3451 ns.
 set eco_slew_ceiling 250
 proc eco_net_slew {net} {
   set worst 0
@@ -448,18 +449,14 @@ foreach net [dict values $::eco_touched] {
   $net setDoNotTouch 0
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $behind
-  set xs {}
-  set ys {}
   foreach iterm $new_loads {
     $iterm disconnect
     $iterm connect $behind
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
   }
   $net setDoNotTouch 1
-  $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  # beside the driver, so that the start net gains only a short stub and the buffer drives the long wire
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::eco_cells $buffer
   utl::info FLW 982 "[$net getName] reached [format %.1f $slew] ps at SS: its [llength $new_loads] new loads move behind [$buffer getName]"

@@ -23,4 +23,5 @@ for line in open(design):
             current = line.split()[1]
         if '+ ROUTED' in line and current in names:
             routed.add(current)
-print('\n'.join(sorted(routed)))
+for name in sorted(routed):
+    print(name)

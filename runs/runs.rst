@@ -220,5 +220,23 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,377 cells, 43,128 die
+   * - ECO trial 1 on ``clean4``'s database (``eco.rst``)
+     - working tree after ``5257dee``
+     - ECO to GDS and whole sign-off of ``epdcch_bd-eco``: FAIL (lvs, routing, drc, electrical, goals, frozen, record)
+     - +9.3
+     - 0
+     - +3.0 (fast)
+     - 0
+     - 32 shorts (lvs), 51 M2 shorts (routing)
+     - 13,404 cells, 43,128 die
+   * - ECO trial 3 on ``clean4``'s database (``eco.rst``)
+     - working tree after ``cf0d674``
+     - ``make eco_layout`` to GDS and whole sign-off of ``epdcch_bd-eco``: FAIL (electrical only)
+     - +9.5
+     - 0
+     - +3.0 (fast), +16.3 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,404 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

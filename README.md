@@ -12,20 +12,44 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-The block is **signed off**: run `clean4`, one uninterrupted
+**Release 1.1** adds the antenna selection mask (`RNTI_ENABLE` bit 8,
+`ant_sel`; interface and decoding algorithm chapters of the
+specification) as a functional ECO on the routed database of release 1.0.
+It is **not signed off yet**. The ECO stage runs end to end from `make`
+(`Makefile.eco`, `runs/eco.rst`), but so far only on the routed database
+of run `clean4`, by `make eco_layout` from the working tree (trials 1 to
+4), not by one `make signoff` from a clean checkout, which the release
+needs. Trial 3 passed 28 of sign-off's checks with the ECO's
+configuration (`signoff/epdcch_bd_eco.toml`): `equiv` and `rtl` (the
+final netlist equals the patched RTL), the patched bench on the RTL and
+both netlists, coverage and mutants at the same bars, `slack`, `lvs`,
+`drc`, `routing`, `frozen` and the ECO's own targets (189 cells added,
+none moved or removed, 749 nets rerouted against at most 850). It failed
+`electrical` on one net (0.3451 ns against 0.32 at SS), whose fix is in
+trial 4 (see the table under Release 1.1). The project's own checks
+(scan shift through every chain of the ECO netlist, four-state on the
+patched RTL, SLVT share, utilization, pin sides and the flow check)
+passed on the ECO layout.
+
+![release 1.1: the ECO's new cells](runs/eco_cells.png)
+
+**Release 1.0** is signed off: run `clean4`, one uninterrupted
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
 commit `43fcd3c` with an empty build folder, ends **SIGNOFF PASS** with
 the locked limits (28 checks pass; frozen, antenna, rebuilt, levels and
 faults have nothing to judge, and record was written by that run), and
 the project's own checks pass in the same make (`runs/closure.rst`,
-Repeat clean-checkout run). It took 2 h 50 min. Commits after `43fcd3c`
-change records and documents, and the line that the hand-off SDC fail
-demonstration looks for (`Makefile.flow`, a target that `make signoff`
-does not run). Figures are from run `clean4` unless a row names another.
-The RTL was frozen at `27a579e` and changed once since, at `c70f377`
-(`runs/rtl_freeze.rst`).
+Repeat clean-checkout run). It took 2 h 50 min. The RTL, constraints and
+flow scripts of release 1.0 are unchanged since `43fcd3c`; later commits
+add release 1.1 (`eco/`, `Makefile.eco`, `signoff/epdcch_bd_eco.toml`),
+records and documents, and extend two of the project's scripts in ways
+that leave the release 1.0 database as it is (`scripts/flow_check.tcl`
+now reads a routed database's wires, `scripts/layout_picture.tcl` can
+mark cells). Figures of release 1.0 are from run `clean4` unless a row
+names another. The RTL was frozen at `27a579e` and changed once since, at
+`c70f377` (`runs/rtl_freeze.rst`).
 
-**Release 1.0** is the layout of commit `eb57116`, signed off by the
+The released layout of 1.0 is that of commit `eb57116`, signed off by the
 earlier run `clean3` and passed by `signoff run --release` on the same
 layout (SIGNOFF PASS, 29 checks). That run's checkout moved from
 `6bb0bb4` to `eb57116` during its detailed route and its sign-off came
@@ -70,6 +94,43 @@ same gate passed again: `signoff run --release` (SIGNOFF PASS, 29 checks,
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean4`, `43fcd3c` |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean4`, `43fcd3c` |
 
+## Release 1.1
+
+The change is specified in the interface and decoding algorithm chapters
+and reviewed as DR16 to DR19 (`doc/design_review.rst`). The patch
+`eco/antenna_selection.patch` holds the RTL, model, cases and bench of
+1.1; `make eco_sources` applies it to a copy in `build/eco/src`, where the
+patched bench passes its 12 runs (`make eco_bench`) and the patched cases
+equal what the patched generator writes (`make eco_cases_check`). The
+release 1.0 bench still passes on the release 1.0 RTL (`make bench`, in
+CI). The ECO stage starts from the database that the same
+`make signoff` has just signed off with the release 1.0 configuration.
+
+Before and after the ECO, on `clean4`'s database (sign-off's figures;
+trial 3, `runs/eco.rst`):
+
+| figure | start (`clean4`) | after the ECO (trial 3) |
+|---|---|---|
+| setup, `func`, SS | +9.5 ps | +9.5 ps |
+| setup, `shift`, SS | +741.1 ps | +762.2 ps |
+| hold, `func` and `shift`, FF | +3.0 ps | +3.0 ps |
+| hold, `func`, TT and SS | +9.2 ps, +17.0 ps | +8.7 ps, +16.3 ps |
+| clock slew, TT | 57.4 ps | 57.4 ps |
+| data slew, SS | 0.291 ns | 0.345 ns (limit 0.32; trial 4 takes the fix) |
+| static IR drop | 0.62% VDD, 0.85% VSS | 0.62%, 0.85% |
+| power (workload, TT) | 58.10 mW | 58.12 mW |
+| wire, vias | 672,481 um, 986,983 | 677,061 um, 996,810 |
+| placed cells, utilization | 92,585, 48.30% | 92,774, 48.37% |
+
+The ECO's own targets, set before each trial's sign-off run
+(`signoff/epdcch_bd_eco.toml`):
+
+| target | limit | trial 3 |
+|---|---|---|
+| cells added | at most 260 | 189 |
+| cells moved, cells removed | 0 | 0, 0 (fillers are not counted) |
+| nets rerouted | at most 850 (300 before trial 1 showed that the route takes more) | 749 |
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model and its cases,
@@ -88,7 +149,31 @@ had nothing to do in `clean3` or `clean4`). One uninterrupted
 `make signoff` from a clean checkout of `43fcd3c` (run `clean4`) signs
 the block off. `signoff/pending` and `tb/pending` are empty.
 
-Open and weak points:
+Release 1.1, open:
+
+- No `make signoff` from a clean checkout has built release 1.0 and the
+  ECO in one run yet, so 1.1 has no sign-off, no `signoff run --release`
+  on the ECO configuration and no `make handoff_eco` views. The trials
+  ran from the working tree on `clean4`'s database, one stage at a time
+  where a stage changed.
+- Trial 3 missed `electrical` on one start net (`u_decoder/_0116_`, the
+  QN of `traceback_context_q[44]`, which also carries a scan step to
+  `traceback_context_q[9]`): 0.3451 ns against 0.32 at SS. The buffer
+  that takes the net's new load was placed beside the new loads; trial 4
+  places it beside the driver.
+- The detailed route of the ECO runs in a scratch design where the start
+  layout's nets are held as special nets. The router does not report
+  shorts between a held wire and a new cell, so held nets with M1 or M2
+  within 72 nm of a new cell are routed again (409 in trial 3); whether
+  a held wire may still touch a new cell's pin elsewhere rests on
+  sign-off's `lvs`, `routing` and `drc`, which passed in trial 3.
+- The ECO adds 189 cells and leaves the 8 tie cells that fed the FIFO's
+  bits 56 and 57 in place, unloaded.
+- The rerouted nets include 409 start nets near new cells, so slack on
+  start paths moves by a few picoseconds (hold +3.0 ps at FF before and
+  after in trial 3).
+
+Release 1.0, open and weak points:
 
 - Margins are thin: hold +3.0 ps at FF, setup +9.5 ps at SS, clock slew
   57.4 ps against 60 at TT (run `clean4`; `clean3` gave +3.0, +7.3 and
@@ -119,13 +204,16 @@ is one flat level, so sign-off's timing is flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input; for release 1.1 the patched cases and the patched bench |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
 | `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes about 1 h 45 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`: GDS, LEF abstract checked against the GDS, Liberty at SS, TT and FF, netlist with and without supplies, SPEF, standalone constraints and timing reports by mode and corner, in `build/handoff` (`doc/integration.rst`) |
+| `make eco_bench`, `make eco_cases_check` | release 1.1's patched sources in `build/eco/src`: `signoff` lock, design and bench checks, and the patched cases against the patched generator |
+| `make eco_signoff` | release 1.1's ECO on the routed database of release 1.0 (`make signoff` runs it last), the project's own checks on the ECO layout and a full `signoff` run of `signoff/epdcch_bd_eco.toml` |
+| `make handoff_eco` | after `make signoff`: the hand-off views of release 1.1 in `build/handoff_eco`, by the targets of `make handoff` on the ECO layout |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
@@ -144,5 +232,6 @@ command), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 | `tests/cases/` | generated bench cases |
 | `constraints/` | sign-off constraints of the `func` and `shift` modes |
 | `flow/`, `scripts/` | ORFS configuration, hooks and checks |
-| `signoff/` | `signoff` configuration and the specification's limits |
+| `signoff/` | `signoff` configurations (release 1.0, and the ECO of release 1.1) and the specification's limits |
+| `eco/` | release 1.1: the RTL and bench patch, the ECO's scripts |
 | `runs/` | run table, run records and layout pictures |
