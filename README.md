@@ -42,10 +42,9 @@ the project's own checks pass in the same make (`runs/closure.rst`,
 Repeat clean-checkout run). It took 2 h 50 min. The RTL, constraints and
 flow scripts of release 1.0 are unchanged since `43fcd3c`; later commits
 add release 1.1 (`eco/`, `Makefile.eco`, `signoff/epdcch_bd_eco.toml`),
-records and documents, and extend two of the project's scripts in ways
-that leave the release 1.0 database as it is (`scripts/flow_check.tcl`
-now reads a routed database's wires, `scripts/layout_picture.tcl` can
-mark cells). Figures of release 1.0 are from run `clean4` unless a row
+records and documents, and extend one of the project's checks in a way
+that leaves the release 1.0 database as it is (`scripts/flow_check.tcl`
+now reads a routed database's wires). Figures of release 1.0 are from run `clean4` unless a row
 names another. The RTL was frozen at `27a579e` and changed once since, at
 `c70f377` (`runs/rtl_freeze.rst`).
 
