@@ -183,7 +183,11 @@ buffer sits beside the driver.
 The project's own checks passed on trial 3's layout: ``scan_shift``
 (9 chains, 12,868 scan flops), ``four_state`` on the patched RTL,
 ``slvt_share`` (19.44%), ``utilization`` (48.37% final) and the flow
-check (423 items, including pin sides and chains).
+check (423 items, including pin sides and chains). The flow check had
+only met placed databases; on a routed one it stopped at a wire method
+that this OpenROAD lacks, and it now walks each wire with the wire
+decoder. With one M8 wire added to trial 3's layout it failed as it
+should (``FAIL signal shapes above M7: 1 found``).
 
 ========================  ==============  ==============
 figure                    start           trial 3
