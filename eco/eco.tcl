@@ -189,7 +189,61 @@ foreach cell $::eco_cells {
   $cell setPlacementStatus PLACED
 }
 
+# Clock wires on M1 and M2 near the new cells are blocked for the legaliser. A new cell under a clock wire sends that
+# clock net back to the router, and a rerouted leaf took the worst clock pin from 57.4 to 70.1 ps at TT in trial 4.
+proc eco_clock_blockages {margin} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach cell $::eco_cells {
+    lassign [$cell getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach 20000
+  set left [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+  set right [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+  set bottom [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+  set top [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    # decoder opcodes: 0 to 3 open a path, 4 and 5 are points, 6 and 7 are vias
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set last ""
+    for {set opcode [$decoder next]} {$opcode != 12} {set opcode [$decoder next]} {
+      if {$opcode <= 3} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$opcode == 4 || $opcode == 5} {
+        set point [lrange [$decoder getPoint] 0 1]
+        lassign $point bx by
+        if {$last ne "" && $layer in {M1 M2} && $bx >= $left && $bx <= $right && $by >= $bottom && $by <= $top} {
+          lassign $last ax ay
+          lappend blockages [odb::dbBlockage_create $block \
+            [expr {min($ax, $bx) - $margin}] [expr {min($ay, $by) - $margin}] \
+            [expr {max($ax, $bx) + $margin}] [expr {max($ay, $by) + $margin}]]
+        }
+        set last $point
+      } elseif {($opcode == 6 || $opcode == 7) && $last ne "" && $layer in {M1 M2}} {
+        lassign $last ax ay
+        if {$ax < $left || $ax > $right || $ay < $bottom || $ay > $top} {
+          continue
+        }
+        lappend blockages [odb::dbBlockage_create $block [expr {$ax - $margin}] [expr {$ay - $margin}] \
+          [expr {$ax + $margin}] [expr {$ay + $margin}]]
+      }
+    }
+  }
+  return $blockages
+}
+
 proc eco_legalise {} {
+  set blockages [eco_clock_blockages 60]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_insts [$inst getName]]} {
@@ -201,6 +255,10 @@ proc eco_legalise {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  utl::info FLW 983 "legalised with [llength $blockages] blockages over clock wires"
 }
 eco_legalise
 

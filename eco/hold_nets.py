@@ -204,7 +204,9 @@ def main():
         entry = lines[net_start + 1 + first:net_start + 2 + last]
         name = text.split()[1]
         converted = special(text, widths, rules)
-        if name in release or (converted is not None and keepout.touches(converted)):
+        # a clock net stays held: the legaliser kept the new cells off clock wires (eco/eco.tcl)
+        clock = '+ USE CLOCK' in text
+        if name in release or (converted is not None and not clock and keepout.touches(converted)):
             kept.append(unrouted(entry))
             released.append(name)
         elif converted is None:

@@ -206,6 +206,29 @@ nets rerouted             .               749
 wire                      672,481 um      677,061 um
 ========================  ==============  ==============
 
+Trial 4
+-------
+
+The buffer of ``u_decoder/_0116_``'s new load went beside the driver,
+and ``electrical`` passed: the worst data slew at SS was back at the
+start's pin, ``u_config/place8607/A``, at 0.2902 ns. Setup at SS was
++10.7 ps and hold at FF +3.0 ps. Sign-off passed 28 checks and failed
+``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 559 s
+           fail slew/func/TT: 70.061 ps (at most 60), u_decoder/traceback_context_q[44]$_DFF_P_/CLK;
+                6 of 12872 pins over
+
+``traceback_context_q[44]`` is the flop behind ``u_decoder/_0116_``, and
+its leaf held the start's worst clock pin (57.4 ps). The new buffer sat
+under that leaf's wires, so the route released the leaf (with 40 other
+clock nets near new cells) and took it up again longer. From trial 5 the
+legaliser keeps the new cells off clock wires on M1 and M2 (placement
+blockages over them, removed after legalisation), and clock nets are
+never released for being near a new cell.
+
 The targets were set before each sign-off run: cells added at most 260,
 none moved or removed, and nets rerouted at most 300 before trial 1
 (which counted only the touched start nets and gave 366) and at most 850
