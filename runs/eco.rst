@@ -103,6 +103,11 @@ database (``eco/splice_nets.py``). Two details decided this:
   the extracted SPEF. The wiring is now put into the start database
   itself.
 
+A pin that the router cannot reach (DRT-1231) stops it; the script then
+lists the held nets on the cells within 5 um of that pin's cell, and make
+releases them and routes again. No trial has met DRT-1231, so that path
+has not run.
+
 In trial 1 the scratch route took 408 nets: 1,280 markers after the first
 pass, 3 after the third, all shorts between a new net and a held one that
 the router could not move. With those three held nets released the route
