@@ -42,15 +42,16 @@ in the same form as those of release 1.0 below, and they replace those
 of release 1.0 in the chip; no view of 1.0 carries over. The chip's own
 timing and verification have to be run again on them.
 
-Release 1.1 is not signed off yet, and its views have not been built:
-the ECO has run on the database of run ``clean4`` from the working tree,
-not in one ``make signoff`` from a clean checkout. On ``clean4``'s
+Release 1.1 is not signed off yet: the ECO has run on the database of run
+``clean4`` from the working tree, not in one ``make signoff`` from a
+clean checkout, and its views come from that trial only. On ``clean4``'s
 database the ECO added 189 cells (16 scan flops among them, on the clock
 leaves and in the scan chains of their neighbours), moved or removed
-none, and routed 749 nets again. In sign-off's figures, setup at SS
-stayed at +9.5 ps, hold at FF at +3.0 ps, the worst clock slew at 57.4 ps
-at TT and the supply drop at 0.85%, and power rose from 58.10 to
-58.12 mW (``runs/eco.rst``, trial 3). The scan chains take the 16 new
+none, and routed 720 nets again, and its sign-off run passed. In
+sign-off's figures, setup at SS went from +9.5 to +7.8 ps, hold at FF
+stayed at +3.0 ps, the worst clock slew at 57.3 ps at TT and the supply
+drop at 0.85%, and power rose from 58.10 to 58.12 mW (``runs/eco.rst``,
+trial 5). The scan chains take the 16 new
 flops: chains 0, 3, 4, 5 and 7 gain 1, 7, 5, 1 and 2 flops, and the chain
 list is written by the ECO (``scan_chains.txt`` in the ECO's reports).
 

@@ -194,22 +194,23 @@ that this OpenROAD lacks, and it now walks each wire with the wire
 decoder. With one M8 wire added to trial 3's layout it failed as it
 should (``FAIL signal shapes above M7: 1 found``).
 
-========================  ==============  ==============
-figure                    start           trial 3
-========================  ==============  ==============
-setup, func, SS           +9.5 ps         +9.5 ps
-setup, shift, SS          +741.1 ps       +762.2 ps
-hold, func and shift, FF  +3.0 ps         +3.0 ps
-hold, func, TT            +9.2 ps         +8.7 ps
-hold, func, SS            +17.0 ps        +16.3 ps
-clock slew, TT            57.4 ps         57.4 ps
-data slew, SS             0.291 ns        0.345 ns
-IR drop                   0.62%, 0.85%    0.62%, 0.85%
-power                     58.10 mW        58.12 mW
-cells added               .               189
-nets rerouted             .               749
-wire                      672,481 um      677,061 um
-========================  ==============  ==============
+========================  ==============  ==============  ==============
+figure                    start           trial 3         trial 5
+========================  ==============  ==============  ==============
+setup, func, SS           +9.5 ps         +9.5 ps         +7.8 ps
+setup, shift, SS          +741.1 ps       +762.2 ps       +735.1 ps
+hold, func and shift, FF  +3.0 ps         +3.0 ps         +3.0 ps
+hold, func, TT            +9.2 ps         +8.7 ps         +8.7 ps
+hold, func, SS            +17.0 ps        +16.3 ps        +16.4 ps
+clock slew, TT            57.4 ps         57.4 ps         57.3 ps
+data slew, SS             0.291 ns        0.345 ns        0.290 ns
+IR drop                   0.62%, 0.85%    0.62%, 0.85%    0.62%, 0.85%
+power                     58.10 mW        58.12 mW        58.12 mW
+cells added               .               189             189
+cells resized             .               40              71
+nets rerouted             .               749             720
+wire                      672,481 um      677,061 um      677,246 um
+========================  ==============  ==============  ==============
 
 Trial 4
 -------
@@ -234,7 +235,46 @@ legaliser keeps the new cells off clock wires on M1 and M2 (placement
 blockages over them, removed after legalisation), and clock nets are
 never released for being near a new cell.
 
+Trial 5
+-------
+
+The legaliser placed the new cells with 41,395 placement blockages over
+the clock wires on M1 and M2 around them, removed afterwards. The route
+released 386 held nets near new cells, none of them a clock net, and
+routed 792 nets in 524 s on 10 threads with 0 markers. The repair found
+13 setup endpoints short of 5 ps at SS, made 69 cells faster and 3
+slower, and inserted no delay cell.
+
+Sign-off with the ECO's configuration (``--record``) ended **SIGNOFF
+PASS**, 29 checks, with the project's own checks passing on the same
+layout (``make eco_checks``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 140 s
+   PASS  electrical   13 of 13 items passed, 195 s
+   PASS  slack        36 of 36 items passed, 201 s
+   PASS  frozen       5 of 5 items passed, 208 s
+   PASS  lvs          7 of 7 items passed, 392 s
+   PASS  clocks       16 of 16 items passed, 437 s
+   PASS  gatesim      24 of 24 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 766 s
+   PASS  mutants      2 of 2 items passed, 867 s
+   PASS  rtl          7 of 7 items passed, 906 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS epdcch_bd-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path now starts at ``u_config/current_select[3]``, one of
+the registers that also drive ``cur_ant_sel``, and ends in
+``u_gather/u_search_space``: +7.8 ps at SS against +9.5 ps at the start.
+
+This is a result on ``clean4``'s database from the working tree, not the
+release: the ECO has not yet run inside one ``make signoff`` from a clean
+checkout.
+
 The targets were set before each sign-off run: cells added at most 260,
 none moved or removed, and nets rerouted at most 300 before trial 1
 (which counted only the touched start nets and gave 366) and at most 850
 before trial 3, once the route released the held nets near new cells.
+Both modes give the same hold slack, and ``shift`` has no port budget at
+the core clock, so its setup slack is large.

@@ -238,5 +238,14 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,404 cells, 43,128 die
+   * - ECO trial 5 on ``clean4``'s database (``eco.rst``)
+     - scripts of ``a1cca56``, working tree
+     - ``make eco_layout`` to GDS and whole sign-off of ``epdcch_bd-eco``: SIGNOFF PASS
+     - +7.8
+     - 0
+     - +3.0 (fast), +16.4 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,404 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

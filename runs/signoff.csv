@@ -21,11 +21,11 @@ epdcch_bd-eco,core_area_um2,41390.3
 epdcch_bd-eco,die_area_um2,43127.9
 epdcch_bd-eco,excepted_endpoints,325
 epdcch_bd-eco,exceptions,16
-epdcch_bd-eco,hold_slack_ns,0.003005
+epdcch_bd-eco,hold_slack_ns,0.003006
 epdcch_bd-eco,max_delays_ns,11.0173
 epdcch_bd-eco,period_ns,1.01725
-epdcch_bd-eco,power_mw,58.1152
-epdcch_bd-eco,setup_slack_ns,0.009513
+epdcch_bd-eco,power_mw,58.1167
+epdcch_bd-eco,setup_slack_ns,0.007833
 epdcch_bd-eco,synth_cells,89418
 epdcch_bd-eco,timed_endpoints,54154
-epdcch_bd-eco,wire_length_um,677061
+epdcch_bd-eco,wire_length_um,677246

@@ -15,21 +15,21 @@ implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Release 1.1** adds the antenna selection mask (`RNTI_ENABLE` bit 8,
 `ant_sel`; interface and decoding algorithm chapters of the
 specification) as a functional ECO on the routed database of release 1.0.
-It is **not signed off yet**. The ECO stage runs end to end from `make`
-(`Makefile.eco`, `runs/eco.rst`), but so far only on the routed database
-of run `clean4`, by `make eco_layout` from the working tree (trials 1 to
-4), not by one `make signoff` from a clean checkout, which the release
-needs. Trial 3 passed 28 of sign-off's checks with the ECO's
-configuration (`signoff/epdcch_bd_eco.toml`): `equiv` and `rtl` (the
-final netlist equals the patched RTL), the patched bench on the RTL and
-both netlists, coverage and mutants at the same bars, `slack`, `lvs`,
-`drc`, `routing`, `frozen` and the ECO's own targets (189 cells added,
-none moved or removed, 749 nets rerouted against at most 850). It failed
-`electrical` on one net (0.3451 ns against 0.32 at SS), whose fix is in
-trial 4 (see the table under Release 1.1). The project's own checks
-(scan shift through every chain of the ECO netlist, four-state on the
-patched RTL, SLVT share, utilization, pin sides and the flow check)
-passed on the ECO layout.
+It is **not signed off yet**: the release needs one `make signoff` from a
+clean checkout that builds release 1.0 and then the ECO, and that run has
+not been made. The ECO stage runs end to end from `make`
+(`Makefile.eco`, `runs/eco.rst`), so far on the routed database of run
+`clean4`, by `make eco_layout` from the working tree. Its fifth trial
+(scripts of `a1cca56`) ends **SIGNOFF PASS** with the ECO's configuration
+(`signoff/epdcch_bd_eco.toml`, the same locked limits): 29 checks pass,
+`equiv` and `rtl` (the final netlist equals the patched RTL), the patched
+bench on the RTL and both netlists, coverage and mutants at the same
+bars, `slack` (setup +7.8 ps at SS, hold +3.0 ps at FF), `clocks`,
+`electrical`, `lvs`, `drc`, `routing`, `frozen` and the ECO's own
+targets (189 cells added, none moved or removed, 720 nets rerouted
+against at most 850). The project's own checks (scan shift through every
+chain of the ECO netlist, four-state on the patched RTL, SLVT share,
+utilization, pin sides and the flow check) pass on the same layout.
 
 ![release 1.1: the ECO's new cells](runs/eco_cells.png)
 
@@ -106,29 +106,35 @@ CI). The ECO stage starts from the database that the same
 `make signoff` has just signed off with the release 1.0 configuration.
 
 Before and after the ECO, on `clean4`'s database (sign-off's figures;
-trial 3, `runs/eco.rst`):
+trial 5, `runs/eco.rst`):
 
-| figure | start (`clean4`) | after the ECO (trial 3) |
+| figure | start (`clean4`) | after the ECO (trial 5) |
 |---|---|---|
-| setup, `func`, SS | +9.5 ps | +9.5 ps |
-| setup, `shift`, SS | +741.1 ps | +762.2 ps |
+| setup, `func`, SS | +9.5 ps | +7.8 ps |
+| setup, `shift`, SS | +741.1 ps | +735.1 ps |
 | hold, `func` and `shift`, FF | +3.0 ps | +3.0 ps |
-| hold, `func`, TT and SS | +9.2 ps, +17.0 ps | +8.7 ps, +16.3 ps |
-| clock slew, TT | 57.4 ps | 57.4 ps |
-| data slew, SS | 0.291 ns | 0.345 ns (limit 0.32; trial 4 takes the fix) |
+| hold, `func`, TT and SS | +9.2 ps, +17.0 ps | +8.7 ps, +16.4 ps |
+| clock slew, TT | 57.4 ps | 57.3 ps |
+| data slew, SS | 0.291 ns | 0.290 ns |
 | static IR drop | 0.62% VDD, 0.85% VSS | 0.62%, 0.85% |
 | power (workload, TT) | 58.10 mW | 58.12 mW |
-| wire, vias | 672,481 um, 986,983 | 677,061 um, 996,810 |
+| wire, vias | 672,481 um, 986,983 | 677,246 um, 996,778 |
 | placed cells, utilization | 92,585, 48.30% | 92,774, 48.37% |
 
 The ECO's own targets, set before each trial's sign-off run
 (`signoff/epdcch_bd_eco.toml`):
 
-| target | limit | trial 3 |
+| target | limit | trial 5 |
 |---|---|---|
-| cells added | at most 260 | 189 |
+| cells added | at most 260 | 189 (16 scan flops, 1 buffer, 172 gates) |
 | cells moved, cells removed | 0 | 0, 0 (fillers are not counted) |
-| nets rerouted | at most 850 (300 before trial 1 showed that the route takes more) | 749 |
+| nets rerouted | at most 850 (300 before trial 1 showed that the route takes more) | 720 |
+| cells resized | no target | 71 threshold-voltage swaps |
+
+To rebuild release 1.0: `make signoff FLOW_CORES=12` from a clean
+checkout, then `make handoff`. To rebuild release 1.1: the same
+`make signoff`, which runs the ECO after release 1.0's sign-off
+(`make eco_signoff`), then `make handoff_eco`.
 
 ## What is closed and what is open
 
@@ -151,26 +157,23 @@ the block off. `signoff/pending` and `tb/pending` are empty.
 Release 1.1, open:
 
 - No `make signoff` from a clean checkout has built release 1.0 and the
-  ECO in one run yet, so 1.1 has no sign-off, no `signoff run --release`
-  on the ECO configuration and no `make handoff_eco` views. The trials
-  ran from the working tree on `clean4`'s database, one stage at a time
-  where a stage changed.
-- Trial 3 missed `electrical` on one start net (`u_decoder/_0116_`, the
-  QN of `traceback_context_q[44]`, which also carries a scan step to
-  `traceback_context_q[9]`): 0.3451 ns against 0.32 at SS. The buffer
-  that takes the net's new load was placed beside the new loads; trial 4
-  places it beside the driver.
+  ECO in one run yet (about 4 h), so 1.1 has no sign-off, no
+  `signoff run --release` on the ECO configuration from such a run and no
+  `make handoff_eco` views from it. The trials ran from the working tree
+  on `clean4`'s database, one stage at a time where a stage changed.
 - The detailed route of the ECO runs in a scratch design where the start
   layout's nets are held as special nets. The router does not report
   shorts between a held wire and a new cell, so held nets with M1 or M2
-  within 72 nm of a new cell are routed again (409 in trial 3); whether
-  a held wire may still touch a new cell's pin elsewhere rests on
-  sign-off's `lvs`, `routing` and `drc`, which passed in trial 3.
-- The ECO adds 189 cells and leaves the 8 tie cells that fed the FIFO's
-  bits 56 and 57 in place, unloaded.
-- The rerouted nets include 409 start nets near new cells, so slack on
-  start paths moves by a few picoseconds (hold +3.0 ps at FF before and
-  after in trial 3).
+  within 72 nm of a new cell are routed again (386 in trial 5), and the
+  legaliser keeps new cells off clock wires; that nothing else touches a
+  new cell rests on sign-off's `lvs`, `routing` and `drc`, which passed.
+- A stop of the router on DRT-1231 is handled by releasing the held nets
+  around the pin and routing again, but no trial met it, so that path
+  has not run.
+- Setup at SS fell from +9.5 to +7.8 ps: the worst path now starts at
+  `u_config/current_select[3]`, which also drives `cur_ant_sel`.
+- The ECO leaves the 8 tie cells that fed the FIFO's bits 56 and 57 in
+  place, unloaded.
 
 Release 1.0, open and weak points:
 
