@@ -268,9 +268,25 @@ The worst setup path now starts at ``u_config/current_select[3]``, one of
 the registers that also drive ``cur_ant_sel``, and ends in
 ``u_gather/u_search_space``: +7.8 ps at SS against +9.5 ps at the start.
 
-This is a result on ``clean4``'s database from the working tree, not the
+On the same layout ``signoff run signoff/epdcch_bd_eco.toml --release``
+ended SIGNOFF PASS with 30 checks (``record`` now compares with the rows
+that trial 5 wrote, 17 of 17), in about 1,100 s, and ``make handoff_eco`` wrote
+every view of release 1.0's set from the ECO layout, with both of its
+checks passing:
+
+.. code-block:: text
+
+   mode   corner     setup standalone      hold standalone  ports  largest
+   func   SS         7.833      7.833    16.384     16.384    318    0.000
+   func   FF       157.280    157.280     3.006      3.006    318    0.000
+   shift  FF       881.719    881.719     3.006      3.006    318    0.000
+   standalone constraints within 0.5 ps of the committed ones
+   LEF agrees with the GDS: 320 signal pins on their floorplan sides, VDD 38 straps, VSS 39 straps on M8 and M9,
+   M1 to M7 obstructed
+
+These are results on ``clean4``'s database from the working tree, not the
 release: the ECO has not yet run inside one ``make signoff`` from a clean
-checkout.
+checkout, and no view of release 1.1 is issued.
 
 The targets were set before each sign-off run: cells added at most 260,
 none moved or removed, and nets rerouted at most 300 before trial 1

@@ -29,7 +29,10 @@ bars, `slack` (setup +7.8 ps at SS, hold +3.0 ps at FF), `clocks`,
 targets (189 cells added, none moved or removed, 720 nets rerouted
 against at most 850). The project's own checks (scan shift through every
 chain of the ECO netlist, four-state on the patched RTL, SLVT share,
-utilization, pin sides and the flow check) pass on the same layout.
+utilization, pin sides and the flow check) pass on the same layout, and
+on it `signoff run --release` with the ECO's configuration also ends
+SIGNOFF PASS (30 checks) and `make handoff_eco` writes the views of 1.1
+with both of its checks passing. None of these views is issued.
 
 ![release 1.1: the ECO's new cells](runs/eco_cells.png)
 
@@ -157,9 +160,9 @@ the block off. `signoff/pending` and `tb/pending` are empty.
 Release 1.1, open:
 
 - No `make signoff` from a clean checkout has built release 1.0 and the
-  ECO in one run yet (about 4 h), so 1.1 has no sign-off, no
-  `signoff run --release` on the ECO configuration from such a run and no
-  `make handoff_eco` views from it. The trials ran from the working tree
+  ECO in one run yet (about 4 h), so 1.1 has no sign-off, and the
+  release run and `make handoff_eco` have run only on trial 5's layout,
+  not on such a run's. The trials ran from the working tree
   on `clean4`'s database, one stage at a time where a stage changed.
 - The detailed route of the ECO runs in a scratch design where the start
   layout's nets are held as special nets. The router does not report
