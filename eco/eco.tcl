@@ -10,7 +10,6 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set ::start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set ::start_insts [$inst getName] 1

@@ -204,11 +204,11 @@ Release 1.0, open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI (`.ci/run` on a fresh clone, empty HOME) passed on `de81449` in
-  1,296 s, above the 20-minute aim (1,200 s), with the ECO's trials
-  running beside it; it now also checks release 1.1's patched cases and
-  runs its bench. The flow through placement is its longest part. Later
-  commits change the ECO's scripts and records, which CI does not run.
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `2b389ce` in
+  1,225 s with nothing else running, just above the 20-minute aim
+  (1,200 s); it now also checks release 1.1's patched cases and runs its
+  bench. The flow through placement is its longest part. Later commits
+  change documents and the ECO's scripts, which CI does not run.
 
 Three mutants survive; each changes nothing that the specification
 defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
