@@ -52,11 +52,14 @@ Tone stream
 A stream starts with the first beat taken after reset or after the beat
 that carried ``tone_last``, and ends with the beat that carries
 ``tone_last``. Every beat offered in a stream is taken, whatever its
-length. ``tone_ready`` is low from the cycle after the beat that carries
-``tone_last``, so no beat of the next stream is taken while the previous
-stream's pairs are being estimated and searched. It rises again once the
-last gather of that search has read the tone banks, which can be while
-its last decode is still in the decoder.
+length. The port registers its inputs, so ``tone_ready`` falls two cycles
+after the beat that carries ``tone_last``: a beat offered in the cycle
+right after that beat is still taken, as the first beat of the next
+stream, and waits in a hold register. No further beat of the next stream
+is taken while the previous stream's pairs are being estimated and
+searched. ``tone_ready`` rises again once the last gather of that search
+has read the tone banks, which can be while its last decode is still in
+the decoder.
 
 At the first beat, a pending commit of the stream's carrier takes effect
 (see Configuration). The stream is then checked against the carrier's

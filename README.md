@@ -180,15 +180,6 @@ Release 1.1, open:
 
 Release 1.0, open and weak points:
 
-- Found while writing release 1.1's bench and not yet resolved: the
-  interface chapter (Tone stream) says that no beat of the next stream is
-  taken while the previous stream is searched, but the RTL takes the
-  next stream's first beat into a hold register right after `tone_last`
-  (seen in the new bench's counters, which were then set to count from
-  the second beat). The bench of 1.0 does not depend on it; the chapter
-  or the RTL has to be brought in line, and the reading has not been
-  repeated outside that bench.
-
 - Margins are thin: hold +3.0 ps at FF, setup +9.5 ps at SS, clock slew
   57.4 ps against 60 at TT (run `clean4`; `clean3` gave +3.0, +7.3 and
   57.4 on the same flow inputs).
