@@ -47,7 +47,7 @@ early:
 
 # The mutant runs and the flow use their own cores side by side; release 1.1's bench and the checks of the placed
 # design share the cores after that.
-ci: model cases_check eco_cases_check
+ci: model cases_check eco_cases_check eco_route_blocked_check
 	$(MAKE) -j2 mutants place
 	$(MAKE) -j4 early checks_placed checks_fails_placed eco_bench
 

@@ -18,35 +18,27 @@ global_route
 
 set drc_report $::env(REPORTS_DIR)/$::env(ECO_ROUTE)_drc.rpt
 set start [clock seconds]
-# A pin without an access point (DRT-1231) stops the router. The held nets on the cells within 5 um of that pin's
-# cell are then listed, for make to release them and route again, and no wiring is written.
-if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]} {
-  if {![regexp {DRT-1231} $message] || ![regexp {([^ ]+)/[^/ ]+ } $message -> inst_name]} {
+# A pin without an access point (DRT-1231, or DRT-0073 in pin access) stops the router. The held nets on the cells
+# within 5 um of that pin's cell are then listed, for make to release them and route again, and no wiring is written
+# (eco/route_blocked.tcl). Any other error stops the step.
+source [file join [file dirname [info script]] route_blocked.tcl]
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {$message ni {DRT-1231 DRT-0073}} {
     error $message
   }
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-  set box [$inst getBBox]
-  set nets [dict create]
-  foreach near [$block getInsts] {
-    set other [$near getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$near getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
+  set cells [eco_blocked_cells $log]
+  if {![llength $cells]} {
+    error "detailed route stopped on $message, but its log names no pin"
   }
+  set nets [eco_blocked_nets [ord::get_db_block] $cells 5]
   set stream [open $::env(RESULTS_DIR)/$::env(ECO_ROUTE)_blocked.txt w]
-  puts -nonewline $stream [join [dict keys $nets] "\n"]
+  puts -nonewline $stream [join $nets "\n"]
   close $stream
   close [open $drc_report w]
-  utl::warn FLW 985 "detailed route stopped at $inst_name ($message): [dict size $nets] held nets around it are released"
+  utl::warn FLW 985 "detailed route stopped on $message at [join $cells {, }]: [llength $nets] held nets around them are released"
   return
 }
 utl::info FLW 986 "detailed route of [llength [lmap net [[ord::get_db_block] getNets] {expr {[$net isSpecial] ? [continue] : $net}}]] nets took [expr {[clock seconds] - $start}] s"
