@@ -190,7 +190,13 @@ cases below were found and fixed in the change.
        taken with the closure steps after it. The run record says which
        route was taken and how many nets were rerouted.
      - ``frozen`` figure ``nets_rerouted`` in the ECO's sign-off run, and
-       the ECO run record (``runs/``)
+       the ECO run record (``runs/``). The router's error carries only its
+       identifier, so the script reads the stopped pin from the router's
+       log (``eco/route_blocked.tcl``); ``make eco_route_blocked_check``
+       tests that reading on a small block and a log of the router's
+       form, and was seen failing on a broken handler. No ECO route has
+       met DRT-1231, so the release and second route after it have not
+       run on the design.
    * - DR17
      - high
      - Only the cells of the new function were allowed, so hold could

@@ -210,7 +210,7 @@ is one flat level, so sign-off's timing is flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input; for release 1.1 the patched cases and the patched bench |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input; for release 1.1 the patched cases, the patched bench and the ECO route's pin-stop test |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
@@ -218,6 +218,7 @@ is one flat level, so sign-off's timing is flat timing.
 | `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes about 1 h 45 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`: GDS, LEF abstract checked against the GDS, Liberty at SS, TT and FF, netlist with and without supplies, SPEF, standalone constraints and timing reports by mode and corner, in `build/handoff` (`doc/integration.rst`) |
 | `make eco_bench`, `make eco_cases_check` | release 1.1's patched sources in `build/eco/src`: `signoff` lock, design and bench checks, and the patched cases against the patched generator |
+| `make eco_route_blocked_check` | the ECO route's reading of a router stop on an unreachable pin (DRT-1231, DRT-0073), on a small block built from the platform's LEFs and the router logs in `tests/cases/eco` (in `make ci`) |
 | `make eco_signoff` | release 1.1's ECO on the routed database of release 1.0 (`make signoff` runs it last), the project's own checks on the ECO layout and a full `signoff` run of `signoff/epdcch_bd_eco.toml` |
 | `make handoff_eco` | after `make signoff`: the hand-off views of release 1.1 in `build/handoff_eco`, by the targets of `make handoff` on the ECO layout |
 
