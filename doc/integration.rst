@@ -42,18 +42,94 @@ in the same form as those of release 1.0 below, and they replace those
 of release 1.0 in the chip; no view of 1.0 carries over. The chip's own
 timing and verification have to be run again on them.
 
-Release 1.1 is not signed off yet: the ECO has run on the database of run
-``clean4`` from the working tree, not in one ``make signoff`` from a
-clean checkout, and its views come from that trial only. On ``clean4``'s
-database the ECO added 189 cells (16 scan flops among them, on the clock
-leaves and in the scan chains of their neighbours), moved or removed
-none, and routed 720 nets again, and its sign-off run passed. In
-sign-off's figures, setup at SS went from +9.5 to +7.8 ps, hold at FF
-stayed at +3.0 ps, the worst clock slew at 57.3 ps at TT and the supply
-drop at 0.85%, and power rose from 58.10 to 58.12 mW (``runs/eco.rst``,
-trial 5). The scan chains take the 16 new
-flops: chains 0, 3, 4, 5 and 7 gain 1, 7, 5, 1 and 2 flops, and the chain
-list is written by the ECO (``scan_chains.txt`` in the ECO's reports).
+Release 1.1 is signed off by run ``clean5``: one ``make signoff`` from
+a clean checkout of ``ac4ec1d`` built release 1.0 and then the ECO, and
+both ended SIGNOFF PASS with the project's own checks passing; the
+release run of the ECO's configuration passed on the same layout, and
+``make handoff_eco`` wrote the views below from it. The ECO added 189
+cells (16 scan flops among them, on the clock leaves and in the scan
+chains of their neighbours, 1 buffer and 172 gates), moved or removed
+none, swapped the threshold voltage of 91 cells and routed 713 nets
+again. Against the start database of the same run, in sign-off's
+figures, setup at SS went from +5.2 to +9.7 ps, hold at FF from +3.0 to
++3.1 ps, the worst clock slew stayed at 57.3 ps at TT, the supply drop at
+0.62% and 0.85%, and power rose from 58.10 to 58.12 mW
+(``runs/eco.rst``, Release run ``clean5``). The scan chains take the 16
+new flops: chains 0, 3, 4, 5 and 7 gain 1, 7, 5, 1 and 2 flops (9 chains,
+12,868 flops), and the chain list is written by the ECO
+(``scan_chains.txt`` in the ECO's reports). The figures of release 1.1
+that the chip reads from its views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (run ``clean5``)
+     - release 1.0 start
+     - release 1.1
+   * - setup slack at SS, ``func``
+     - +5.2 ps
+     - +9.7 ps
+   * - hold slack at FF, both modes
+     - +3.0 ps
+     - +3.1 ps
+   * - clock slew at TT
+     - 57.3 ps
+     - 57.3 ps
+   * - port registers from the mean arrival at SS (limit 50.9 ps)
+     - 25.3 ps
+     - 25.6 ps
+   * - supply drop, VDD and VSS
+     - 0.62%, 0.85%
+     - 0.62%, 0.85%
+   * - power, workload at TT
+     - 58.10 mW
+     - 58.12 mW
+   * - placed cells
+     - 92,585
+     - 92,774
+
+The views of release 1.1 (``make handoff_eco``, in ``build/handoff_eco``)
+are the complete set that the next section lists, written from the ECO
+layout of run ``clean5`` and its sign-off extraction, and both checks of
+``make handoff`` passed on them: the standalone constraints give the same
+worst slack as the committed ones in each mode and corner (within
+0.5 ps), and the LEF agrees with the GDS (320 signal pins on their
+floorplan sides, VDD on 38 and VSS on 39 straps of M8 and M9, M1 to M7
+obstructed). They replace every view of release 1.0. The figures of the
+table under Figures that move with the layout are, for release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure (release 1.1, run ``clean5``)
+     - value
+   * - ``clk`` insertion delay at SS, TT, FF (min / mean / max)
+     - 387.7 / 428.0 / 471.5, 283.9 / 316.3 / 353.6, 224.8 / 253.1 / 286.8 ps
+   * - ``clk`` skew at SS / TT / FF
+     - 83.8 / 69.7 / 62.0 ps
+   * - ``clk`` at the SRAM clock pins, mean at SS / TT / FF
+     - 449.7 / 333.0 / 267.1 ps
+   * - ``pclk`` insertion delay at SS, TT, FF (mean), skew
+     - 148.1, 107.9, 85.4 ps; 5.9 / 4.1 / 3.1 ps
+   * - reference pin of ``clk`` budgets at SS / TT / FF
+     - ``u_config/active_table[4].value[450]$_DFF_P_/CLK``,
+       ``u_gather/lane_est[1][30]$_DFF_P_/CLK``,
+       ``u_config/shadow_table[2].shadow_register[6].stored.value[0]$_DFF_P_/CLK``
+   * - reference pin of ``pclk`` budgets at SS / TT / FF
+     - ``u_apb/hold_write_data[2]$_DFF_P_/CLK``,
+       ``u_apb/hold_address[6]$_DFF_P_/CLK``,
+       ``u_apb/hold_write_data[18]$_DFF_P_/CLK``
+   * - worst setup slack, ``func``, SS / TT / FF
+     - 9.7 / 115.9 / 165.9 ps
+   * - worst hold slack, both modes, SS / TT / FF
+     - 16.6 / 8.8 / 3.1 ps
+   * - worst setup slack, ``shift``, SS / TT / FF
+     - 736.3 / 830.6 / 882.1 ps
+   * - scan chains
+     - 9; chains 0 to 7 on ``clk`` with 1,596, 1,596, 1,595, 1,603, 1,601,
+       1,596, 1,596 and 1,598 flops, chain 8 on ``pclk`` with 87
 
 Hand-off views
 --------------

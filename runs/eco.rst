@@ -13,10 +13,151 @@ on extracted parasitics) and ``eco/fill.tcl``, in that order, from
 ``Makefile.eco``. Its sign-off configuration is
 ``signoff/epdcch_bd_eco.toml``.
 
-The trials below all start from the routed database of run ``clean4``
-(``43fcd3c``), since a whole ``make signoff`` takes about three hours.
-They were run from the working tree; the clean-checkout run that builds
-release 1.0 and the ECO in one make has not been made yet.
+Release 1.1 comes from run ``clean5`` (next section): one
+``make signoff`` from a clean checkout that built release 1.0 and then
+the ECO. The trials after it started from the routed database of run
+``clean4`` (``43fcd3c``), since a whole ``make signoff`` takes about
+three hours, and were run from the working tree.
+
+Release run ``clean5``
+----------------------
+
+A fresh clone of ``ac4ec1d`` with an empty build folder ran
+``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` from 17:21 to 20:10
+(2 h 49 min). It built release 1.0, signed it off, ran the project's own
+checks on it, then ran the ECO on that database, the own checks on the
+ECO layout and sign-off with the ECO's configuration. No stage ran by
+hand and the checkout was not touched. Beside it, a route of trial 5's
+scratch design with the new ``eco/route.tcl`` (3 threads, 13 GB, from
+trial 5's files in a folder of its own) ran from synthesis into the
+first minutes of the detailed route. The make ended::
+
+    SIGNOFF PASS epdcch_bd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS epdcch_bd-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    rc=0
+
+========================================  ===========  ============================================================
+step                                      time         lines of the step
+========================================  ===========  ============================================================
+release 1.0: synthesis to global route    22 min       placement, tree and global route print the lines of ``clean4``
+release 1.0: detailed route               1 h 20 min   25,009, 2,835, 1,524, 24, 1, 1 and 0 markers; 40.5 GB peak
+release 1.0: final, own checks, sign-off  24 min       setup +5.2 ps at SS, hold +3.0 ps at FF (sign-off)
+ECO: sources, synthesis of the patch      3 min        89,418 cells: sign-off's netlist of the patched RTL
+ECO: ``eco/eco.tcl``                      2.5 min      188 cells, 16 registers; 41,363 placement blockages over clock wires;
+                                                       ``u_decoder/_0116_`` 385.8 ps at SS: 1 new load behind ``eco_buffer_0``;
+                                                       189 cells added, 178 start nets touched; setup -12.9 ps (estimate)
+ECO: detailed route (scratch design)      7 min        91,887 nets held, 786 routed (380 released near new cells),
+                                                       394 s, 0 markers, 15.4 GB; 736 nets spliced into the database
+ECO: ``eco/repair.tcl``                   2 min        extracted: setup -30.1 ps, hold +2.6 ps at FF; 90 cells faster,
+                                                       2 slower; no delay cell, so no second route
+ECO: fill, final report, GDS              5 min        flow's final report: setup +5.7 ps at SS
+ECO: own checks                           5 min        scan_shift 9 chains, 12,868 flops; four_state; SLVT 19.45%;
+                                                       utilization 48.37%; flow check
+ECO: sign-off                             18 min       SIGNOFF PASS, 29 checks
+========================================  ===========  ============================================================
+
+The repair's summary after its swaps reads setup -5,345.3 ps at SS
+(trial 5 printed the same figure); the flow's final report on the same
+database, with parasitics extracted again, reads +5.7 ps, and sign-off
++9.7 ps. The repair was run again on ``clean5``'s routed ECO database,
+in a folder of its own, with a few queries after it: ``report_wns`` also
+read -5,345.3 ps and ``report_tns`` -751,923.9 ps, while the worst paths
+of ``find_timing_paths`` at SS, constrained or not, were all positive
+(``tone_data[42]`` +5.7 ps first, the APB paths at +4,729 ps), and after
+``sta::delays_invalid`` the worst slack read +5.7 ps. The figure is
+OpenSTA's incremental worst slack gone stale after the swaps; the swaps
+are decided on path and pin slacks, and no later step reads the line.
+``eco/repair.tcl`` is left as released at ``ac4ec1d``; it should
+invalidate the delays before its summary.
+
+Sign-off before and after the ECO, both from this run (``func`` and
+``shift`` share the clock tree, so clock slew, data slew, drop and power
+are the same in both modes; ``shift`` has no port budget at the core
+clock, so its setup slack is large):
+
+==================================  ======================  ======================
+figure                              release 1.0 (start)     after the ECO
+==================================  ======================  ======================
+setup, ``func``: SS, TT, FF         +5.2, +115.2, +169.9    +9.7, +115.9, +165.9
+setup, ``shift``: SS, TT, FF        +741.1, +833.7, +884.2  +736.3, +830.6, +882.1
+hold, ``func`` and ``shift``: FF    +3.0 ps                 +3.1 ps
+hold, both modes: TT, SS            +9.4, +17.3 ps          +8.8, +16.6 ps
+clock slew, TT (both modes)         57.3 ps                 57.3 ps
+port skew, SS (limit 50.9 ps)       25.3 ps                 25.6 ps
+data slew, SS (both modes)          0.282 ns                0.283 ns
+static IR drop, VDD and VSS         0.62%, 0.85%            0.62%, 0.85%
+power (workload, TT)                58.10 mW                58.12 mW
+wire, vias                          672,491 um, 986,611     677,239 um, 996,396
+placed cells, utilization           92,585, 48.30%          92,774, 48.37%
+==================================  ======================  ======================
+
+Setup figures are in ps. Release 1.0's worst setup path in this run runs
+from ``u_config/current_select[4]`` to ``u_gather/u_search_space``
+(+5.2 ps; ``clean4`` had +9.5 ps, at ``tone_data[55]``): the routing
+differs from run to run. The ECO's repair made 90 cells faster on paths
+short of 5 ps, so the ECO layout's worst setup path is the input
+``tone_data[42]`` (+9.7 ps).
+
+The ECO's targets (``signoff/epdcch_bd_eco.toml``), set before trial 5:
+
+==========================  ==================  ===========================================
+target                      limit               ``clean5``
+==========================  ==================  ===========================================
+cells added                 at most 260         189: 16 scan flops, 1 buffer, 172 gates
+cells moved, removed        0, 0                0, 0 (fillers are not counted)
+nets rerouted               at most 850         713
+cells resized               no target           91 threshold-voltage swaps
+==========================  ==================  ===========================================
+
+The picture ``eco_cells.png`` marks the 189 new cells (red) on the
+outline of the ECO layout with its eight SRAMs (grey). It is written by
+``scripts/eco_picture.py`` from the ECO's GDS, its list of new cells
+(``6_eco_grt_keepout.txt``), its DEF and the SRAMs' LEFs:
+
+.. code-block:: text
+
+   python3 scripts/eco_picture.py EcoResults/6_final.gds EcoResults/6_eco_grt_keepout.txt runs/eco_cells.png 1100 \
+     EcoResults/6_final.def $PLATFORM/lef/fakeram_256x128.lef $PLATFORM/lef/fakeram_32x46.lef $PLATFORM/lef/fakeram7_128x64.lef
+
+On the ECO layout of ``clean5``, from the same checkout,
+``signoff run signoff/epdcch_bd_eco.toml --release --out
+build/signoff/eco_release -j 10`` ran from 20:11 to 20:29 and ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  frozen       5 of 5 items passed, 158 s
+   PASS  electrical   13 of 13 items passed, 168 s
+   PASS  slack        36 of 36 items passed, 171 s
+   PASS  lvs          7 of 7 items passed, 356 s
+   PASS  clocks       16 of 16 items passed, 432 s
+   PASS  gatesim      24 of 24 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  rtl          7 of 7 items passed, 952 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS epdcch_bd-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compares with the rows that the ``--record`` run of the same
+make wrote (``runs/signoff.csv``). Beside it, ``make handoff_eco`` ran
+from 20:11 to 20:23 and wrote every view of release 1.0's set from the
+ECO layout, with both of its checks passing:
+
+.. code-block:: text
+
+   mode   corner     setup standalone      hold standalone  ports  largest
+   func   SS         9.723      9.723    16.583     16.583    318    0.000
+   func   TT       115.907    115.907     8.772      8.772    318    0.000
+   func   FF       165.866    165.866     3.094      3.094    318    0.000
+   shift  SS       736.328    736.328    16.583     16.583    318    0.000
+   shift  TT       830.633    830.633     8.772      8.772    318    0.000
+   shift  FF       882.149    882.149     3.094      3.094    318    0.000
+   standalone constraints within 0.5 ps of the committed ones
+   LEF agrees with the GDS: 320 signal pins on their floorplan sides, VDD 38 straps, VSS 39 straps on M8 and M9,
+   M1 to M7 obstructed
+
+These are release 1.1's sign-off and views.
 
 The change as cells
 -------------------
@@ -51,7 +192,7 @@ part                                          cells
 ``job_ant_sel`` in ``gather``                 1 scan flop, the AO21 and AND2 of ``job_rnti_enable[0]``, 1 inverter
 context bit 123 in three stages               3 scan flops, 2 inverters
 masked compares (4 RNTIs x 16 bits)           16 XOR for parity against remainder, 64 XOR/XNOR, 20 AND
-``hit``, ``rnti_index``, ``masked``, ``both`` 2 scan flops, 15 cells
+``hit``, ``rnti_index``, ``masked``/``both``  2 scan flops, 15 cells
 ``push_record[57:56]``                        3 cells; the FIFO slots and port register of these bits exist since 1.0, tied low
 ============================================  =========================================
 
@@ -105,8 +246,15 @@ database (``eco/splice_nets.py``). Two details decided this:
 
 A pin that the router cannot reach (DRT-1231) stops it; the script then
 lists the held nets on the cells within 5 um of that pin's cell, and make
-releases them and routes again. No trial has met DRT-1231, so that path
-has not run.
+releases them and routes again. Until ``ac4ec1d`` the script looked for
+the pin's name in the error that it caught, but OpenROAD's error carries
+only ``DRT-1231``, so that path would have stopped the step (found by
+reading, tried on a one-line OpenROAD session). The router's log is now
+kept as text during the route and read by ``eco/route_blocked.tcl``;
+``make eco_route_blocked_check`` runs that reading on a small block and a
+log of the router's form, and failed on a broken copy of it. No ECO route
+has met DRT-1231, so the release and the second route after it have not
+run on the design.
 
 In trial 1 the scratch route took 408 nets: 1,280 markers after the first
 pass, 3 after the third, all shorts between a new net and a held one that

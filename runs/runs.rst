@@ -247,5 +247,23 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,404 cells, 43,128 die
+   * - clean checkout ``clean5``, one make: release 1.0 (``eco.rst``, Release run ``clean5``)
+     - ``ac4ec1d``
+     - GDS and whole sign-off of ``epdcch_bd``: SIGNOFF PASS
+     - +5.2
+     - 0
+     - +3.0 (fast), +17.3 (slow)
+     - 0
+     - drc, lvs, routing pass; 0 router markers
+     - 13,377 cells, 43,128 die
+   * - the same make: ECO, release 1.1 (``eco.rst``, Release run ``clean5``)
+     - ``ac4ec1d``
+     - ECO to GDS and whole sign-off of ``epdcch_bd-eco``: SIGNOFF PASS; ``--release`` SIGNOFF PASS; ``make handoff_eco`` passes
+     - +9.7
+     - 0
+     - +3.1 (fast), +16.6 (slow)
+     - 0
+     - drc, lvs, routing pass
+     - 13,404 cells, 43,128 die
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

@@ -5,36 +5,39 @@ one carrier's EPDCCH PRB pairs from the symbol buffer after each subframe,
 estimates the channel from the demodulation pilots, tries every candidate
 of the carrier's search space (gather, two-antenna combining, soft bits,
 descrambling, rate dematching, tail-biting Viterbi, CRC against up to four
-RNTIs) and posts the hits on its result port. One instance serves up to
-five aggregated carriers in turn. It is one flat ASAP7 macro clocked at
-983.04 MHz, with eight SRAM macros, written in SystemVerilog and
-implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
+RNTIs and, from release 1.1, their antenna selection masks) and posts the
+hits on its result port. One instance serves up to five aggregated
+carriers in turn. It is one flat ASAP7 macro clocked at 983.04 MHz, with
+eight SRAM macros, written in SystemVerilog and implemented with
+OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 1.1** adds the antenna selection mask (`RNTI_ENABLE` bit 8,
-`ant_sel`; interface and decoding algorithm chapters of the
-specification) as a functional ECO on the routed database of release 1.0.
-It is **not signed off yet**: the release needs one `make signoff` from a
-clean checkout that builds release 1.0 and then the ECO, and that run has
-not been made. The ECO stage runs end to end from `make`
-(`Makefile.eco`, `runs/eco.rst`), so far on the routed database of run
-`clean4`, by `make eco_layout` from the working tree. Its fifth trial
-(scripts of `a1cca56`) ends **SIGNOFF PASS** with the ECO's configuration
-(`signoff/epdcch_bd_eco.toml`, the same locked limits): 29 checks pass,
-`equiv` and `rtl` (the final netlist equals the patched RTL), the patched
-bench on the RTL and both netlists, coverage and mutants at the same
-bars, `slack` (setup +7.8 ps at SS, hold +3.0 ps at FF), `clocks`,
-`electrical`, `lvs`, `drc`, `routing`, `frozen` and the ECO's own
-targets (189 cells added, none moved or removed, 720 nets rerouted
-against at most 850). The project's own checks (scan shift through every
-chain of the ECO netlist, four-state on the patched RTL, SLVT share,
-utilization, pin sides and the flow check) pass on the same layout, and
-on it `signoff run --release` with the ECO's configuration also ends
-SIGNOFF PASS (30 checks) and `make handoff_eco` writes the views of 1.1
-with both of its checks passing. None of these views is issued.
+**Release 1.1 is signed off.** It adds the antenna selection mask
+(`RNTI_ENABLE` bit 8, `ant_sel`; interface and decoding algorithm
+chapters of the specification) as a functional ECO on the routed database
+of release 1.0. Run `clean5`: one uninterrupted
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
+commit `ac4ec1d` with an empty build folder (2 h 49 min) built release
+1.0, signed it off (**SIGNOFF PASS**, 28 checks) and passed the project's
+own checks on it, then ran the ECO on that database (`Makefile.eco`) and
+signed it off with the ECO's configuration, `signoff/epdcch_bd_eco.toml`,
+which includes the same locked limits (**SIGNOFF PASS**, 29 checks), with
+the project's own checks passing on the ECO layout. On that layout
+`signoff run signoff/epdcch_bd_eco.toml --release` ended **SIGNOFF PASS**
+(30 checks, 18 min) and `make handoff_eco` wrote release
+1.1's views with both of its checks passing (12 min). Figures of
+release 1.1 below are from `clean5` (`runs/eco.rst`, Release run
+`clean5`); `runs/signoff.csv` holds that run's rows of both
+configurations.
 
 ![release 1.1: the ECO's new cells](runs/eco_cells.png)
+
+The ECO added 189 cells (16 scan flops on their siblings' clock leaves,
+stitched into the chains of their leaf, 1 buffer and 172 gates), moved and
+removed none, swapped the threshold voltage of 91 and routed 713 nets
+again, in 43 minutes from the signed-off database to its own sign-off
+result. No pin, outline, macro or supply changed.
 
 **Release 1.0** is signed off: run `clean4`, one uninterrupted
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
@@ -47,7 +50,10 @@ flow scripts of release 1.0 are unchanged since `43fcd3c`; later commits
 add release 1.1 (`eco/`, `Makefile.eco`, `signoff/epdcch_bd_eco.toml`),
 records and documents, and extend one of the project's checks in a way
 that leaves the release 1.0 database as it is (`scripts/flow_check.tcl`
-now reads a routed database's wires). Figures of release 1.0 are from run `clean4` unless a row
+now reads a routed database's wires). Run `clean5` rebuilt release 1.0
+from `ac4ec1d` on the way to 1.1 and signed it off again, with a routing
+that differs from `clean4`'s (setup +5.2 ps at SS against +9.5 ps; see
+below). Figures of release 1.0 are from run `clean4` unless a row
 names another. The RTL was frozen at `27a579e` and changed once since, at
 `c70f377` (`runs/rtl_freeze.rst`).
 
@@ -68,7 +74,7 @@ standalone constraints and corner reports) are rebuilt by
 same gate passed again: `signoff run --release` (SIGNOFF PASS, 29 checks,
 1,170 s) and `make handoff` with both its checks (863 s).
 
-## Targets and results
+## Targets and results of release 1.0
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -106,38 +112,65 @@ patched bench passes its 12 runs (`make eco_bench`) and the patched cases
 equal what the patched generator writes (`make eco_cases_check`). The
 release 1.0 bench still passes on the release 1.0 RTL (`make bench`, in
 CI). The ECO stage starts from the database that the same
-`make signoff` has just signed off with the release 1.0 configuration.
+`make signoff` has just signed off with the release 1.0 configuration,
+and saves a database after each of its steps.
 
-Before and after the ECO, on `clean4`'s database (sign-off's figures;
-trial 5, `runs/eco.rst`):
+Targets of release 1.1, all from sign-off run `clean5` of `ac4ec1d`
+with `signoff/epdcch_bd_eco.toml` unless the row says otherwise:
 
-| figure | start (`clean4`) | after the ECO (trial 5) |
+| target | limit | measured |
 |---|---|---|
-| setup, `func`, SS | +9.5 ps | +7.8 ps |
-| setup, `shift`, SS | +741.1 ps | +735.1 ps |
-| hold, `func` and `shift`, FF | +3.0 ps | +3.0 ps |
-| hold, `func`, TT and SS | +9.2 ps, +17.0 ps | +8.7 ps, +16.4 ps |
-| clock slew, TT | 57.4 ps | 57.3 ps |
-| data slew, SS | 0.291 ns | 0.290 ns |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 983.04 MHz, WNS >= 0 | met in both modes at every corner; worst setup +9.7 ps (func, SS, `tone_data[42]`) |
+| hold at every corner, both modes | >= 0 | +3.1 ps at FF, +8.8 ps at TT, +16.6 ps at SS |
+| APB clock, crossings | 100 MHz, asynchronous | constrained; crossings listed and passing |
+| tone, result and APB port budgets | 660, 460 ps; 5 ns | timed in the slack check; port registers within 25.6 ps of the mean arrival (limit 50.9) |
+| data slew | sign-off's limits | worst 0.283 ns against 0.32 at SS |
+| clock slew | 60 ps at TT | worst 57.3 ps (`u_decoder/traceback_context_q[44]`) |
+| outline, pins | as release 1.0 | unchanged (`frozen`: ports, placement, pins, pin order, outline); 92,774 placed cells, 48.37% |
+| signal routing | M1 to M7 | M2 to M7, 0 router markers, 677,239 um, 996,396 vias; `routing`, `drc`, `lvs` pass |
+| SLVT share | at most 28% of cells | 19.45% (`make eco_checks`) |
+| static IR drop | at most 2% per rail | 0.62% on VDD, 0.85% on VSS |
+| power | reported | 58.12 mW (workload, TT) |
+| throughput, five carriers | 288 cycles a candidate; 98,304 cycles | 235.2; 60,916 |
+| bench | 12 runs pass on RTL and netlists | 16 of 16 items; the patched bench, with the antenna case twice |
+| equality with the patched RTL | proved | `rtl` and `equiv` pass |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.94% lines, 99.42% branches; 28 of 30, 19 of 20 |
+| scan | every new register on a chain of its own leaf | 9 chains, 12,868 flops, flushed by `scan_shift` on the ECO netlist |
+| cells added | at most 260 (ECO target) | 189 |
+| cells moved, removed | 0 (ECO target) | 0, 0 (fillers are not counted) |
+| nets rerouted | at most 850 (ECO target) | 713 |
+| cells resized | no target | 91 threshold-voltage swaps |
+
+Before and after the ECO, both from run `clean5`:
+
+| figure | release 1.0 (start) | after the ECO |
+|---|---|---|
+| setup, `func`, SS | +5.2 ps | +9.7 ps |
+| setup, `shift`, SS | +741.1 ps | +736.3 ps |
+| hold, `func` and `shift`, FF | +3.0 ps | +3.1 ps |
+| hold, both modes, TT and SS | +9.4 ps, +17.3 ps | +8.8 ps, +16.6 ps |
+| clock slew, TT | 57.3 ps | 57.3 ps |
+| data slew, SS | 0.282 ns | 0.283 ns |
 | static IR drop | 0.62% VDD, 0.85% VSS | 0.62%, 0.85% |
 | power (workload, TT) | 58.10 mW | 58.12 mW |
-| wire, vias | 672,481 um, 986,983 | 677,246 um, 996,778 |
+| wire, vias | 672,491 um, 986,611 | 677,239 um, 996,396 |
 | placed cells, utilization | 92,585, 48.30% | 92,774, 48.37% |
 
-The ECO's own targets, set before each trial's sign-off run
-(`signoff/epdcch_bd_eco.toml`):
-
-| target | limit | trial 5 |
-|---|---|---|
-| cells added | at most 260 | 189 (16 scan flops, 1 buffer, 172 gates) |
-| cells moved, cells removed | 0 | 0, 0 (fillers are not counted) |
-| nets rerouted | at most 850 (300 before trial 1 showed that the route takes more) | 720 |
-| cells resized | no target | 71 threshold-voltage swaps |
+The hand-off views of release 1.1 (`make handoff_eco`, in
+`build/handoff_eco`) are the full set of release 1.0's, built from the
+ECO layout: GDS, LEF checked against the GDS, Liberty at SS, TT and FF,
+netlist with and without supplies, SPEF, standalone constraints and
+corner reports with insertion delay and skew. They replace those of 1.0
+(`doc/integration.rst`, Release 1.1).
 
 To rebuild release 1.0: `make signoff FLOW_CORES=12` from a clean
 checkout, then `make handoff`. To rebuild release 1.1: the same
 `make signoff`, which runs the ECO after release 1.0's sign-off
-(`make eco_signoff`), then `make handoff_eco`.
+(`make eco_signoff`), then
+`signoff run signoff/epdcch_bd_eco.toml --release --out build/signoff/eco_release`
+and `make handoff_eco`. The detailed router does not repeat its passes
+exactly (below), so a rebuild gives a release 1.0 layout, and so an ECO
+start, that differs from `clean5`'s by a few picoseconds.
 
 ## What is closed and what is open
 
@@ -157,24 +190,42 @@ had nothing to do in `clean3` or `clean4`). One uninterrupted
 `make signoff` from a clean checkout of `43fcd3c` (run `clean4`) signs
 the block off. `signoff/pending` and `tb/pending` are empty.
 
-Release 1.1, open:
+Release 1.1, closed: the specification of the change, DR16 to DR19, the
+patched model, cases, bench and RTL, the ECO stage from `make`, its
+sign-off configuration with its own targets, and one clean-checkout
+`make signoff` that signs off release 1.0 and the ECO (run `clean5`),
+with the release run and `make handoff_eco` on its layout.
 
-- No `make signoff` from a clean checkout has built release 1.0 and the
-  ECO in one run yet (about 4 h), so 1.1 has no sign-off, and the
-  release run and `make handoff_eco` have run only on trial 5's layout,
-  not on such a run's. The trials ran from the working tree
-  on `clean4`'s database, one stage at a time where a stage changed.
+Release 1.1, open and weak points:
+
 - The detailed route of the ECO runs in a scratch design where the start
   layout's nets are held as special nets. The router does not report
   shorts between a held wire and a new cell, so held nets with M1 or M2
-  within 72 nm of a new cell are routed again (386 in trial 5), and the
+  within 72 nm of a new cell are routed again (380 in `clean5`), and the
   legaliser keeps new cells off clock wires; that nothing else touches a
   new cell rests on sign-off's `lvs`, `routing` and `drc`, which passed.
 - A stop of the router on DRT-1231 is handled by releasing the held nets
-  around the pin and routing again, but no trial met it, so that path
-  has not run.
-- Setup at SS fell from +9.5 to +7.8 ps: the worst path now starts at
-  `u_config/current_select[3]`, which also drives `cur_ant_sel`.
+  around the pin and routing again. The reading of the router's log is
+  tested on a small block (`make eco_route_blocked_check`), but no ECO
+  route has met DRT-1231, so the release and second route have not run
+  on the design. Before `ac4ec1d` the handler read the pin from the
+  caught error, which carries only `DRT-1231`, and would have stopped the
+  step.
+- The repair's own summary after its swaps reads setup -5,345.3 ps at SS
+  in `clean5` (and in trial 5), while the final report on the same
+  database reads +5.7 ps and sign-off +9.7 ps. A rerun of the repair on
+  `clean5`'s routed ECO database found the cause: OpenSTA's incremental
+  worst slack goes stale after the swaps (`report_wns` gives the same
+  -5,345.3 ps), while every path that `find_timing_paths` returns is
+  positive (worst +5.7 ps), and after `sta::delays_invalid` the worst
+  slack reads +5.7 ps. The swap decisions read path and pin slacks, not
+  that figure, and no later step uses the line. `eco/repair.tcl` is left
+  as released; it should invalidate the delays before its summary.
+- Hold at FF stays at +3.0 to +3.1 ps, as in release 1.0. Setup at SS
+  depends on the routing of the start: in trial 5 on `clean4`'s database
+  the ECO took it from +9.5 to +7.8 ps (worst path from
+  `u_config/current_select[3]`, which also drives `cur_ant_sel`); in
+  `clean5` its repair took it from +5.2 to +9.7 ps.
 - The ECO leaves the 8 tie cells that fed the FIFO's bits 56 and 57 in
   place, unloaded.
 
@@ -184,13 +235,13 @@ Release 1.0, open and weak points:
   57.4 ps against 60 at TT (run `clean4`; `clean3` gave +3.0, +7.3 and
   57.4 on the same flow inputs).
 - The detailed router on 12 threads does not repeat its passes exactly:
-  runs `clean3` and `clean4` printed the same figures at every stage up
-  to global route and then differ in their routing, by 2.2 ps of setup slack and 67 um of
-  wire. A rebuild of release 1.0 therefore matches its figures only to
-  that degree.
-- Detailed routing took 1 h 52 min and 39.9 GB in `clean4`, longer than
-  at density 0.55 (1 h 22 min); the spread placement carries 11% more
-  wire.
+  runs `clean3`, `clean4` and `clean5` printed the same figures at every
+  stage up to global route and then differ in their routing: setup at SS
+  +7.3, +9.5 and +5.2 ps, wire 672,414, 672,481 and 672,491 um. A rebuild
+  of release 1.0 therefore matches its figures only to that degree.
+- Detailed routing took 1 h 52 min and 39.9 GB in `clean4`, and 1 h 20 min
+  and 40.5 GB in `clean5` on the same flow inputs; the spread placement
+  carries 11% more wire than at density 0.55.
 - There is no SDC limit on clock slew, so there is no project check of
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
@@ -215,7 +266,7 @@ is one flat level, so sign-off's timing is flat timing.
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
-| `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes about 1 h 45 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes 1 h 20 min to 1 h 52 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`: GDS, LEF abstract checked against the GDS, Liberty at SS, TT and FF, netlist with and without supplies, SPEF, standalone constraints and timing reports by mode and corner, in `build/handoff` (`doc/integration.rst`) |
 | `make eco_bench`, `make eco_cases_check` | release 1.1's patched sources in `build/eco/src`: `signoff` lock, design and bench checks, and the patched cases against the patched generator |
 | `make eco_route_blocked_check` | the ECO route's reading of a router stop on an unreachable pin (DRT-1231, DRT-0073), on a small block built from the platform's LEFs and the router logs in `tests/cases/eco` (in `make ci`) |
@@ -236,7 +287,7 @@ command), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 | `views/` | simulation model of the `fakeram7_128x64` macro |
 | `model/` | bit-exact reference model and case generator |
 | `tb/` | testbench and its open items |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases; planted bad inputs of the own checks (`checks/`); router logs for the ECO route's test (`eco/`) |
 | `constraints/` | sign-off constraints of the `func` and `shift` modes |
 | `flow/`, `scripts/` | ORFS configuration, hooks and checks |
 | `signoff/` | `signoff` configurations (release 1.0, and the ECO of release 1.1) and the specification's limits |
