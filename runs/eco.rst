@@ -109,6 +109,11 @@ nets rerouted               at most 850         713
 cells resized               no target           91 threshold-voltage swaps
 ==========================  ==================  ===========================================
 
+The repair swapped 92 cells: 91 start cells and the new ``eco_cell_48``
+(OR2, LVT to SLVT). Against the start database, read from both
+databases' masters, 55 start cells went from RVT to LVT, 34 from LVT to
+SLVT and 2 from LVT to RVT; ``eco/eco.tcl`` resized none.
+
 The picture ``eco_cells.png`` marks the 189 new cells (red) on the
 outline of the ECO layout with its eight SRAMs (grey). It is written by
 ``scripts/eco_picture.py`` from the ECO's GDS, its list of new cells
