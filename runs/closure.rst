@@ -402,3 +402,34 @@ and VSS 39 straps). The two failing-input targets, run with the recipe of
 must: the LEF with ``clk`` on M4 failed with two ``FAIL pin clk`` lines,
 and the lowered budget failed with
 ``FAIL func FF tone_data[9] hold: 28.485 against 23.485 ps``.
+
+Rebuild in run ``clean5``
+-------------------------
+
+Run ``clean5`` (``runs/eco.rst``, Release run ``clean5``) is the
+clean-checkout ``make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`` of
+``ac4ec1d`` that builds release 1.1; it rebuilt release 1.0 first, from
+the same flow inputs as ``43fcd3c``. Placement, the tree and global route
+printed the same lines as ``clean4`` (the flow's and the project's figure
+lines of those stages are identical). The detailed route took 1 h 20 min
+(25,009, 2,835, 1,524, 24, 1, 1 and 0 markers, 40.5 GB peak) against
+1 h 52 min in ``clean4``, and its routing differs:
+
+==========================  ===================  ===================
+figure                      ``clean5``           ``clean4``
+==========================  ===================  ===================
+setup, func, SS             +5.2 ps              +9.5 ps
+hold at FF, TT, SS          +3.0, +9.4, +17.3    +3.0, +9.2, +17.0
+clock slew, TT              57.3 ps              57.4 ps
+data slew, SS               0.282 ns             0.291 ns
+port skew, SS               25.3 ps              25.3 ps
+wire, vias                  672,491 um, 986,611  672,481 um, 986,983
+power                       58.10 mW             58.10 mW
+==========================  ===================  ===================
+
+Sign-off of the release 1.0 configuration passed (SIGNOFF PASS,
+28 checks) and the project's own checks passed (SLVT 19.45%). The worst
+setup path of ``clean5`` runs from ``u_config/current_select[4]`` into
+``u_gather/u_search_space``. ``signoff.csv`` now holds ``clean5``'s rows
+(written by its ``--record`` run); ``signoff_paths.txt`` and
+``routed.png`` are still ``clean4``'s.
