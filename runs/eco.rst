@@ -259,7 +259,16 @@ kept as text during the route and read by ``eco/route_blocked.tcl``;
 ``make eco_route_blocked_check`` runs that reading on a small block and a
 log of the router's form, and failed on a broken copy of it. No ECO route
 has met DRT-1231, so the release and the second route after it have not
-run on the design.
+run on the design. Two probes after run ``clean5`` tried to provoke it
+on that run's ECO database, each by ``make eco_route_repaired`` in a
+clone of its own with a changed copy of the route's input DEF: an M1
+wire of a held start net laid over pin A of the new ``eco_cell_48`` was
+released by ``eco/hold_nets.py`` for lying within 72 nm of a new cell
+(381 nets released instead of 380) and routed again, and an M1 routing
+blockage over the same pin did not stop the router either; both routes
+ended with 0 markers. The second route after a release does not stop on
+markers that it leaves; sign-off's ``routing`` and ``drc`` would judge
+them.
 
 In trial 1 the scratch route took 408 nets: 1,280 markers after the first
 pass, 3 after the third, all shorts between a new net and a held one that

@@ -208,9 +208,13 @@ Release 1.1, open and weak points:
   around the pin and routing again. The reading of the router's log is
   tested on a small block (`make eco_route_blocked_check`), but no ECO
   route has met DRT-1231, so the release and second route have not run
-  on the design. Before `ac4ec1d` the handler read the pin from the
-  caught error, which carries only `DRT-1231`, and would have stopped the
-  step.
+  on the design; two probes that laid an M1 wire of a held net, and then
+  an M1 blockage, over a new cell's pin did not stop the router
+  (`runs/eco.rst`, Detailed route). Before `ac4ec1d` the handler read the
+  pin from the caught error, which carries only `DRT-1231`, and would have
+  stopped the step.
+- The second route after a release does not stop on markers that it
+  leaves; only sign-off's `routing` and `drc` would judge them.
 - The repair's own summary after its swaps reads setup -5,345.3 ps at SS
   in `clean5` (and in trial 5), while the final report on the same
   database reads +5.7 ps and sign-off +9.7 ps. A rerun of the repair on
