@@ -250,10 +250,11 @@ Release 1.0, open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI (`.ci/run` on a fresh clone, empty HOME) passed on `6eeee36` in
-  1,235 s (a two-minute database comparison ran beside it), on `3a01921`
-  in 1,055 s and on `2b389ce` in 1,225 s: around the 20-minute aim, not
-  reliably under it. It also checks release 1.1's patched cases and runs
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `d6891c4` in
+  1,204 s with nothing else running, on `6eeee36` in 1,235 s (a
+  two-minute database comparison ran beside it), on `3a01921` in 1,055 s
+  and on `2b389ce` in 1,225 s: around the 20-minute aim, not reliably
+  under it. It also checks release 1.1's patched cases and runs
   its bench, and from `ac4ec1d` the ECO route's pin-stop test. Synthesis
   (3.5 min) and placement (about 9 min on 4 threads) are its longest
   part; the checks before them take 14 s.
