@@ -69,13 +69,13 @@
    "+test=workload",
    "+test=csirs",
    "+test=pilots",
-   "+test=backtoback",
+   "+test=backtoback +then=antenna",
    "+test=badstreams",
    "+test=commit",
    "+test=search",
    "+test=noise",
    "+test=apb",
-   "+test=backpressure +stall +seed=3",
+   "+test=backpressure +then=antenna +stall +seed=3",
    "+test=resets",
    "+test=workload +seed=7"
   ]

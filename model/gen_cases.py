@@ -6,7 +6,7 @@ import random
 import sys
 
 from epdcch.coding import GENERATORS, attach_crc, conv_encode, entry_index, viterbi
-from epdcch.receiver import channel_estimates, decode, stream_grid
+from epdcch.receiver import Match, channel_estimates, decode, stream_grid
 from epdcch.registers import LEVELS, TABLE_MASKS, Block, Config, make_table, register_name, table_base
 from epdcch.resource import candidate_ecces, candidate_elements, localized_port, scrambling_bits, search_order
 from epdcch.transmitter import StreamBuilder
@@ -86,11 +86,12 @@ class Case:
         return StreamBuilder(table, carrier, subframe, frame, self.rng, **options)
 
     def add_stream(self, carrier, subframe, frame, beats, expected=()):
+        """expected: (placed EPDCCH, the Match it must give or None for no hit) pairs."""
         self.queue.append((carrier, subframe, frame, beats, list(expected)))
 
     def add_built(self, builder, pair_count=None, carrier=None, expect_all=True):
         beats = builder.beats(pair_count)
-        expected = builder.placed if expect_all else ()
+        expected = plain_hits(builder.placed) if expect_all else ()
         self.add_stream(builder.carrier if carrier is None else carrier, builder.subframe, builder.frame,
                         beats, expected)
 
@@ -102,8 +103,9 @@ class Case:
             records = self.block.stream(carrier, subframe, frame, beats, dump)
             if dump is not None:
                 self.dump.append((carrier, subframe, frame, dump))
-            for placed in expected:
-                assert found(records, placed), "%s: stream %d misses %s" % (self.name, self.started, placed)
+            for placed, outcome in expected:
+                assert found(records, placed, outcome), "%s: stream %d, %s does not give %s" % (
+                    self.name, self.started, placed[:5] + placed[6:], outcome)
             self.records.extend(records)
             self.streams.append((carrier, subframe, frame, beats, records))
             self.started += 1
@@ -143,24 +145,37 @@ class Case:
             handle.write("%020x\n" % (0xFFFF << 64))
 
 
-def found(records, placed):
-    set_index, level, candidate, size_index, rnti_index, payload = placed
+def plain_hits(placed):
+    return [(item, Match(item[4], 0, 0)) for item in placed]
+
+
+def found(records, placed, outcome):
+    """True when the decode of the placed EPDCCH gives the hit outcome, or no hit for None."""
+    set_index, level, candidate, size_index, _, payload, _ = placed
     value = 0
     for bit in payload:
         value = value << 1 | bit
     for tag, data in records:
         if tag >> 14 == 0 and tag >> 6 & 1 == set_index and tag >> 3 & 7 == LEVELS.index(level) \
-                and tag & 7 == candidate and data >> 60 & 3 == size_index and data >> 62 == rnti_index \
-                and data >> (56 - len(payload)) & ((1 << len(payload)) - 1) == value:
-            return True
-    return False
+                and tag & 7 == candidate and data >> 60 & 3 == size_index:
+            return outcome is not None and data >> 62 == outcome.index and data >> 58 & 3 == 0 \
+                and data >> 57 & 1 == outcome.both and data >> 56 & 1 == outcome.masked \
+                and data >> (56 - len(payload)) & ((1 << len(payload)) - 1) == value
+    return outcome is None
+
+
+def describe_match(match):
+    if match is None:
+        return "None"
+    return "%d%s%s" % (match.index, " masked" if match.masked else "", " both" if match.both else "")
 
 
 def describe(tag, data):
     carrier, subframe = tag >> 11 & 7, tag >> 7 & 15
     if tag >> 14 == 0:
-        return "hit carrier %d subframe %d set %d level %d candidate %d rnti %d size %d" % (
-            carrier, subframe, tag >> 6 & 1, 1 << (tag >> 3 & 7), tag & 7, data >> 62, data >> 60 & 3)
+        return "hit carrier %d subframe %d set %d level %d candidate %d rnti %d size %d%s%s" % (
+            carrier, subframe, tag >> 6 & 1, 1 << (tag >> 3 & 7), tag & 7, data >> 62, data >> 60 & 3,
+            " masked" if data >> 56 & 1 else "", " both" if data >> 57 & 1 else "")
     flags = "".join(name for bit, name in ((25, " length"), (26, " carrier"), (27, " table"))
                     if data >> bit & 1)
     return "done carrier %d subframe %d frame %d beats %d decodes %d hits %d%s" % (
@@ -541,7 +556,7 @@ def case_search(case):
         place_free(builder, placements)
         # candidates on SYNC_PAIRS in subframes 0 and 5 are placed but not searched
         searched = {decode[:3] for decode in search_order(builder.config, subframe)}
-        expected = [placed for placed in builder.placed if placed[:3] in searched]
+        expected = plain_hits(placed for placed in builder.placed if placed[:3] in searched)
         case.add_stream(carrier, subframe, frame, builder.beats(), expected)
     case.allow(len(plans))
     case.wait()
@@ -635,10 +650,11 @@ def clamp_stream(case, table, carrier, subframe):
     for word, payload, entries, ecces in plans:
         trace = {}
         bits, match = decode(config, grid, estimates, subframe, 0, set_index, ecces, size_index, trace)
-        assert trace["entries"] == entries and match == rnti_index
+        assert trace["entries"] == entries and match == Match(rnti_index, 0, 0)
         assert viterbi(entries, size, clamp_fault=(word,)) != bits
     case.add_stream(carrier, subframe, 0, beats,
-                    [(set_index, level, word, size_index, rnti_index, payload) for word, payload, _, _ in plans])
+                    plain_hits((set_index, level, word, size_index, rnti_index, payload, 0)
+                               for word, payload, _, _ in plans))
 
 
 def case_noise(case):
@@ -673,6 +689,10 @@ def case_apb(case):
     for address in (0x018, 0x0FC, 0x13C, 0x180, 0x1FC, 0x600, 0xFFC):
         case.read(address)
         case.write(address, 0xFFFFFFFF)
+
+    # ant_sel resets to zero with the enables
+    for carrier in (0, 4):
+        case.read(table_base(carrier) + 0x1C)
 
     # reserved bits of every table register read as zero
     for carrier in (0, 4):
@@ -729,6 +749,150 @@ def case_resets(case):
     case.wait()
 
 
+def place_grants(builder, grants):
+    """Places (set, level, candidate, size index, RNTI index, antenna port, outcome) on free
+    candidates and returns the expected outcomes."""
+    expected = []
+    for *item, antenna, outcome in grants:
+        assert free(builder, *item[:3]), "%s overlaps another EPDCCH" % (item,)
+        builder.place(*item, antenna=antenna)
+        expected.append((builder.placed[-1], outcome))
+    return expected
+
+
+def last_decode(table, subframe):
+    return search_order(Config(table), subframe)[-1][:3]
+
+
+def case_antenna(case):
+    # the previous case of a run may have left counters and refused bits
+    case.write(0x008, 0x1F)
+    case.write(0x010, 0)
+    case.write(0x014, 0)
+
+    two_sets = [set_config((2, 2, 2, 1, 0, 0), 0, 140, 141), set_config((2, 2, 1, 1, 0, 0), 1, 142, 143)]
+    four_rntis = make_table(
+        [(12, 0), (13, 0), (27, 0), (40, 0), (55, 1), (60, 1), (71, 1), (88, 1)], two_sets,
+        n_rnti=0x2F41, rntis=[0x2F41, 0x8C16, 0x0E5B, 0xD3A8], sizes=(27,), crs_ports=2, crs_shift=1,
+        softbit_shift=11, ant_sel=1)
+    selection_off = make_table(
+        [(3, 1), (8, 0), (9, 0), (30, 1), (31, 1), (50, 0), (51, 0), (77, 1)],
+        [set_config((2, 2, 1, 1, 0, 0), 0, 150, 151), set_config((2, 2, 1, 1, 0, 0), 1, 152, 153)],
+        n_rnti=0x6B07, rntis=[0x6B07, 0x1A92], sizes=(27,), start_symbol=2, crs_ports=1,
+        softbit_shift=11)
+    paired = make_table(
+        [(20, 0), (21, 0), (22, 0), (23, 0), (64, 1), (66, 1)],
+        [set_config((2, 2, 2, 0, 0, 0), 0, 160, 161), set_config((2, 2, 1, 0, 0, 0), 1, 162, 163)],
+        n_rnti=0x003C, rntis=[0x003C, 0x003D], sizes=(27, 44), crs_ports=2, crs_shift=3,
+        softbit_shift=11, ant_sel=1)
+    three_sizes = make_table(
+        [(5, 0), (6, 0), (45, 1), (46, 1), (47, 1), (48, 1), (90, 0), (99, 0)],
+        [set_config((2, 2, 2, 1, 0, 0), 1, 170, 171), set_config((2, 2, 1, 1, 0, 0), 0, 172, 173)],
+        n_rnti=0x4E20, rntis=[0x4E20, 0x9C41, 0x0BB8, 0x7531], rnti_enable=0x7, sizes=(27, 36, 48),
+        start_symbol=3, crs_ports=4, crs_shift=5, softbit_shift=11, ant_sel=1)
+    switched = make_table(
+        [(33, 0), (34, 0), (35, 0), (36, 0), (80, 1), (82, 1), (84, 1), (86, 1)], two_sets,
+        n_rnti=0x3A6D, rntis=[0x3A6D, 0xC2F0], sizes=(27,), start_symbol=1, crs_ports=2,
+        softbit_shift=11)
+    tables = {0: four_rntis, 1: selection_off, 2: paired, 3: switched, 4: three_sizes}
+    for carrier, table in tables.items():
+        case.configure(carrier, table)
+    case.read(table_base(0) + 0x1C)
+    case.read(table_base(3) + 0x1C)
+    case.commit(0, 1, 2, 3, 4)
+
+    def stream(carrier, subframe, frame, grants, table=None):
+        table = table or tables[carrier]
+        builder = case.builder(table, carrier, subframe, frame, noise=6.0)
+        expected = place_grants(builder, grants)
+        case.add_stream(carrier, subframe, frame, builder.beats(), expected)
+
+    # masked hits on every RNTI index, the last one in the decoder while carrier 1 streams in
+    stream(0, 2, 1, [
+        last_decode(four_rntis, 2) + (0, 3, 1, Match(3, 1, 0)),
+        (0, 1, 1, 0, 0, 1, Match(0, 1, 0)),
+        (0, 2, 1, 0, 1, 1, Match(1, 1, 0)),
+        (1, 2, 1, 0, 2, 1, Match(2, 1, 0)),
+        (0, 4, 0, 0, 2, 0, Match(2, 0, 0)),
+        (0, 2, 0, 0, 0, 0, Match(0, 0, 0)),
+    ])
+
+    # port-1 grants give nothing with ant_sel clear, also in the last decode while carrier 2 streams in
+    stream(1, 3, 2, [
+        last_decode(selection_off, 3) + (0, 0, 1, None),
+        (0, 2, 0, 0, 1, 1, None),
+        (0, 1, 0, 0, 0, 1, None),
+        (0, 4, 0, 0, 0, 0, Match(0, 0, 0)),
+        (1, 2, 1, 0, 1, 0, Match(1, 0, 0)),
+    ])
+
+    # RNTIs 0x003C and 0x003D: every grant of size 0 matches an unmasked and a masked compare
+    stream(2, 4, 3, [
+        (0, 1, 0, 0, 0, 1, Match(1, 0, 1)),
+        (0, 4, 1, 0, 1, 1, Match(0, 0, 1)),
+        (1, 1, 1, 0, 1, 0, Match(1, 0, 1)),
+        (1, 4, 0, 1, 0, 1, Match(1, 0, 0)),
+        (1, 2, 0, 1, 0, 0, Match(0, 0, 0)),
+    ])
+
+    # sizes 1 and 2 stay unmasked, and a disabled RNTI gets no masked compare
+    stream(4, 6, 4, [
+        (1, 1, 0, 1, 0, 1, None),
+        (1, 2, 0, 2, 2, 1, None),
+        (0, 4, 0, 0, 1, 1, Match(1, 1, 0)),
+        (0, 2, 0, 1, 2, 0, Match(2, 0, 0)),
+        (0, 4, 1, 2, 0, 0, Match(0, 0, 0)),
+        (0, 1, 1, 0, 3, 1, None),
+    ])
+
+    # carrier 3 before ant_sel is set
+    stream(3, 7, 5, [
+        last_decode(switched, 7) + (0, 1, 1, None),
+        (0, 2, 0, 0, 0, 1, None),
+        (1, 4, 0, 0, 1, 0, Match(1, 0, 0)),
+    ])
+    case.allow(5)
+    case.wait()
+
+    # ant_sel set by a commit between two streams of carrier 3, reserved bits dropped
+    selected = dict(switched)
+    selected[0x1C] = switched[0x1C] | 0x100
+    case.write(table_base(3) + 0x1C, 0xFFFFFFF0 | switched[0x1C])
+    case.read(table_base(3) + 0x1C)
+    case.commit(3)
+    case.read(0x004)
+    # refused while the commit is pending
+    case.write(table_base(3) + 0x1C, switched[0x1C])
+    case.read(table_base(3) + 0x1C)
+    stream(3, 8, 6, [
+        last_decode(selected, 8) + (0, 1, 1, Match(1, 1, 0)),
+        (0, 2, 0, 0, 0, 1, Match(0, 1, 0)),
+        (1, 1, 0, 0, 1, 0, Match(1, 0, 0)),
+    ], selected)
+    case.allow(1)
+
+    # cleared again by a commit during that stream, which applies at the next stream of carrier 3
+    # while the masked hit of the last decode is still in the decoder. the stream has started after
+    # 30 pclk cycles, and its 448 beats and search outlast the accesses.
+    case.racing = True
+    case.idle(30)
+    case.write(table_base(3) + 0x1C, switched[0x1C])
+    case.read(table_base(3) + 0x1C)
+    case.commit(3)
+    case.racing = False
+    stream(3, 9, 7, [
+        last_decode(switched, 9) + (0, 1, 1, None),
+        (0, 2, 0, 0, 0, 1, None),
+        (1, 2, 1, 0, 1, 0, Match(1, 0, 0)),
+    ])
+    case.allow(1)
+    case.wait()
+    case.read(table_base(3) + 0x1C)
+    case.read(0x004)
+    case.read(0x010)
+    case.read(0x014)
+
+
 CASES = {
     "workload": (case_workload, 1001),
     "csirs": (case_csirs, 1002),
@@ -741,6 +905,7 @@ CASES = {
     "apb": (case_apb, 1009),
     "backpressure": (case_backpressure, 1010),
     "resets": (case_resets, 1011),
+    "antenna": (case_antenna, 1012),
 }
 
 
@@ -785,7 +950,7 @@ def write_dump(case, folder):
                 handle.write("decisions step 64 %016x\n" % values["decisions_step64"])
                 handle.write("best state %d\n" % values["best_state"])
                 handle.write("decoded bits %s\n" % "".join(map(str, values["bits"])))
-                handle.write("rnti match %s\n" % values["match"])
+                handle.write("rnti match %s\n" % describe_match(values["match"]))
                 number += 1
 
 

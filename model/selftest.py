@@ -5,9 +5,9 @@ import sys
 import gen_cases
 from epdcch import receiver
 from epdcch.coding import (METRIC_CLAMP, TRELLIS, attach_crc, branch_metrics, buffer_layout, conv_encode,
-                           crc16, entry_index, rate_match, round_shift, viterbi)
+                           crc16, entry_index, rate_match, rnti_bits, round_shift, viterbi)
 from epdcch.gold import gold_sequence
-from epdcch.receiver import check_crc, dematch
+from epdcch.receiver import PORT1_MASK, Match, check_crc, dematch
 from epdcch.registers import Block, Config, make_table, table_errors
 from epdcch.resource import search_start
 from epdcch.transmitter import StreamBuilder
@@ -101,7 +101,7 @@ def test_round_trip(rng):
         soft = [rng.randint(1, 15) * (-1 if bit else 1) for bit in code]
         bits = viterbi(dematch(soft, size), size)
         config = type("config", (), {"rnti_enable": 3, "rntis": [rnti ^ 1, rnti, 0, 0]})
-        if bits[:payload_size] != payload or check_crc(config, bits, payload_size) != 1:
+        if bits[:payload_size] != payload or check_crc(config, bits, payload_size) != Match(1, 0, 0):
             wrong += 1
     check(wrong == 0, "noiseless round trip failed %d times" % wrong)
 
@@ -131,7 +131,7 @@ def test_chain(rng):
         records = block.stream(0, subframe, 0, builder.beats())
         hits = {(tag >> 6 & 1, tag >> 3 & 7, data >> 62, data & ((1 << 56) - 1))
                 for tag, data in records if tag >> 14 == 0}
-        for set_index, level, candidate, size_index, rnti_index, payload in builder.placed:
+        for set_index, level, candidate, size_index, rnti_index, payload, _ in builder.placed:
             value = value_of(payload) << (56 - len(payload))
             if (set_index, level.bit_length() - 1, rnti_index, value) not in hits:
                 wrong += 1
@@ -197,6 +197,71 @@ def test_tie_rule():
     check(not known_vector(1), "known Viterbi vector passes with a wrong tie rule")
 
 
+def rnti_config(rntis, enable=0xF):
+    return type("config", (), {"rnti_enable": enable, "rntis": list(rntis) + [0] * (4 - len(rntis))})
+
+
+def test_antenna_selection(rng):
+    # the port-1 mask flips only a(A+15), the parity bit masked by the RNTI's least significant bit
+    for _ in range(20):
+        payload = [rng.getrandbits(1) for _ in range(rng.randint(8, 56))]
+        rnti = rng.randint(1, 0xFFFF)
+        port0 = attach_crc(payload, rnti)
+        port1 = attach_crc(payload, rnti ^ PORT1_MASK)
+        flipped = [j for j, (a, b) in enumerate(zip(port0, port1)) if a != b]
+        check(flipped == [len(payload) + 15], "port-1 mask flips bits %s" % flipped)
+        check(rnti_bits(rnti)[15] == rnti & 1, "last mask bit is the RNTI's bit 0")
+    check(value_of(attach_crc([0] * 24, 0xBEEF ^ PORT1_MASK)[24:]) == 0xBEEE, "port-1 mask on a zero payload")
+
+    payload = [rng.getrandbits(1) for _ in range(27)]
+    rntis = [0x2F41, 0x8C16, 0x0E5B, 0xD3A8]
+    for index, rnti in enumerate(rntis):
+        bits = attach_crc(payload, rnti ^ PORT1_MASK)
+        check(check_crc(rnti_config(rntis), bits, 27, True) == Match(index, 1, 0), "masked hit on RNTI%d" % index)
+        check(check_crc(rnti_config(rntis), bits, 27) is None, "port-1 grant of RNTI%d without selection" % index)
+        check(check_crc(rnti_config(rntis, 0xF ^ 1 << index), bits, 27, True) is None,
+              "masked compare of disabled RNTI%d" % index)
+        bits = attach_crc(payload, rnti)
+        check(check_crc(rnti_config(rntis), bits, 27, True) == Match(index, 0, 0), "plain hit on RNTI%d" % index)
+
+    # unmasked compares come first, even after a masked match of a lower index
+    bits = attach_crc(payload, 0x003C ^ PORT1_MASK)
+    check(check_crc(rnti_config([0x003C, 0x003D]), bits, 27, True) == Match(1, 0, 1),
+          "port-1 grant of 0x003C with 0x003D enabled")
+    check(check_crc(rnti_config([0x003C, 0x003D]), bits, 27) == Match(1, 0, 0),
+          "port-1 grant of 0x003C without selection")
+    bits = attach_crc(payload, 0x1234)
+    check(check_crc(rnti_config([0x1235, 0x1234]), bits, 27, True) == Match(1, 0, 1),
+          "masked compare of RNTI0 taken before the unmasked one of RNTI1")
+
+    # ant_sel of the active table, size index 0 only, record bits 57 and 56
+    table = make_table([(4, 0), (9, 0), (15, 0), (22, 0)],
+                       [dict(candidates=(0, 2, 1, 0, 0, 0), data_id=7, dmrs_id=8), None],
+                       n_rnti=0x5A5A, rntis=[0x5A5A, 0x0F0F], sizes=(27, 40), softbit_shift=11, ant_sel=1)
+    block = Block()
+    block.write(0x11C, 0xFFFFFFFF)
+    check(block.read(0x11C) == (0x10F, False), "RNTI_ENABLE reads %#x" % block.read(0x11C)[0])
+    for offset, value in table.items():
+        block.write(0x100 + offset, value)
+    check(Config(table).ant_sel == 1 and Config(table).rnti_enable == 3, "RNTI_ENABLE fields")
+    check(not table_errors(table) and not table_errors({**table, 0x1C: 0x100}), "ant_sel is no legality rule")
+    # the last write is not committed, so the active table keeps ant_sel
+    for selection, commit in ((0, True), (1, True), (0, False)):
+        block.write(0x11C, table[0x1C] & 0xF | selection << 8)
+        if commit:
+            block.write(0x004, 1)
+        builder = StreamBuilder(table, 0, 3, 0, rng, noise=0.0)
+        builder.place(0, 2, 0, 0, 1, antenna=1)
+        builder.place(0, 2, 1, 1, 0, antenna=1)
+        builder.place(0, 4, 0, 0, 0)
+        hits = {(tag >> 3 & 7, tag & 7, data >> 56) for tag, data in block.stream(0, 3, 0, builder.beats())
+                if tag >> 14 == 0}
+        wanted = {(2, 0, 0b00000000)}
+        if selection or not commit:
+            wanted.add((1, 0, 0b01000001))
+        check(hits == wanted, "hits %s after ant_sel %d, commit %d" % (sorted(hits), selection, commit))
+
+
 def test_legality():
     table = make_table([(1, 0), (2, 0)], [dict(candidates=(1, 1, 1, 1, 0, 0), data_id=0, dmrs_id=0), None],
                        n_rnti=1, rntis=[1])
@@ -257,6 +322,7 @@ def main():
     test_chain(rng)
     spread = test_metric_window(rng)
     test_tie_rule()
+    test_antenna_selection(rng)
     test_legality()
     test_rounding_matters()
     for message in failures:

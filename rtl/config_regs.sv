@@ -40,6 +40,7 @@ module config_regs
   output logic [23:0]   cur_cand1,
   output logic [15:0]   cur_c_rnti,
   output logic [3:0]    cur_rnti_enable,
+  output logic          cur_ant_sel,
   output logic [63:0]   cur_rnti,
   output logic [30:0]   cur_csi_nzp,
   output logic [30:0]   cur_csi_zp,
@@ -100,6 +101,7 @@ module config_regs
   // gate is open, which clears the tables.
   logic [31:0] write_value;
   table_t      shadow_word [CARRIERS];
+  logic [CARRIERS-1:0] shadow_ant_sel;
 
   assign write_value = reset ? 32'h0 : reg_write_data;
 
@@ -129,6 +131,17 @@ module config_regs
         end
 
         assign shadow_word[carrier][word] = value;
+
+        // ant_sel (RNTI_ENABLE bit 8) is held beside the table word, which keeps bits 3:0 only
+        if (word == TABLE_RNTI_ENABLE) begin : antenna
+          logic ant_sel;
+
+          always_ff @(posedge gated_clk) begin
+            ant_sel <= write_value[8];
+          end
+
+          assign shadow_ant_sel[carrier] = ant_sel;
+        end
       end else begin : unused
         assign shadow_word[carrier][word] = 32'h0;
       end
@@ -140,6 +153,7 @@ module config_regs
   // copies the shadow table, which is cleared from the first reset cycle, so
   // the reset must last at least two cycles.
   table_t active_word [CARRIERS];
+  logic [CARRIERS-1:0] active_ant_sel;
 
   for (genvar carrier = 0; carrier < CARRIERS; carrier++) begin : active_table
     logic   gated_clk;
@@ -154,11 +168,15 @@ module config_regs
       .gated_clk(gated_clk)
     );
 
+    logic ant_sel;
+
     always_ff @(posedge gated_clk) begin
       value <= shadow_word[carrier];
+      ant_sel <= shadow_ant_sel[carrier];
     end
 
     assign active_word[carrier] = value;
+    assign active_ant_sel[carrier] = ant_sel;
   end
 
   // current table
@@ -213,6 +231,7 @@ module config_regs
   assign cur_cand1 = current[TABLE_SET1_CAND][23:0];
   assign cur_c_rnti = current[TABLE_C_RNTI][15:0];
   assign cur_rnti_enable = current[TABLE_RNTI_ENABLE][3:0];
+  assign cur_ant_sel = |(current_select & active_ant_sel);
   assign cur_csi_nzp = current[TABLE_CSI_NZP][30:0];
   assign cur_csi_zp = current[TABLE_CSI_ZP][30:0];
   assign cur_sync_pairs = current[TABLE_SYNC_PAIRS][15:0];
@@ -294,6 +313,17 @@ module config_regs
   end
 
   assign commit_write = access_write && access_global && access_word == 6'(REG_COMMIT >> 2);
+
+  logic ant_sel_read;
+
+  always_comb begin
+    ant_sel_read = 1'b0;
+    for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+      if (access_carrier_table && access_carrier == 3'(carrier) && shadow_ant_sel[carrier]) begin
+        ant_sel_read = 1'b1;
+      end
+    end
+  end
   assign commit_request = reg_write_data[CARRIERS-1:0] & ~pending;
 
   // a counter write clears the count before the event of the same cycle, so
@@ -497,6 +527,11 @@ module config_regs
           reg_error <= 1'b0;
           reg_read_data <= 32'h0;
         end
+      end
+
+      // ant_sel reads back in bit 8 of RNTI_ENABLE
+      if (reg_request && !reg_write && access_word == 6'(TABLE_RNTI_ENABLE) && ant_sel_read) begin
+        reg_read_data[8] <= 1'b1;
       end
     end
   end

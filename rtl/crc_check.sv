@@ -5,11 +5,14 @@ module crc_check (
   input  logic [6:0]  k,
   input  logic [3:0]  rnti_enable,
   input  logic [63:0] rnti,
+  input  logic        mask_enable,
   input  logic        bit_valid,
   input  logic        bit_value,
   output logic        result_valid,
   output logic        hit,
   output logic [1:0]  rnti_index,
+  output logic        masked,
+  output logic        both,
   output logic [55:0] payload
 );
 
@@ -42,12 +45,20 @@ module crc_check (
     end
   end
 
-  // RNTI compare, lowest enabled match wins
+  // RNTI compare. The unmasked compares of the enabled RNTIs come first, in
+  // index order. With mask_enable (antenna selection, payload size index 0)
+  // the same RNTIs XOR the port-1 mask 0x0001 follow, in index order; the
+  // port-0 mask is all zeros, so its compare is the unmasked one.
+  localparam logic [15:0] PORT1_MASK = 16'h0001;
+
   logic [3:0] match;
+  logic [3:0] match_masked;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       match[r] = rnti_enable[r] && parity_q == (remainder_q ^ rnti[16 * r +: 16]);
+      match_masked[r] = mask_enable && rnti_enable[r]
+                     && parity_q == (remainder_q ^ rnti[16 * r +: 16] ^ PORT1_MASK);
     end
   end
 
@@ -63,8 +74,14 @@ module crc_check (
 
   always_ff @(posedge clk) begin
     if (compare_q) begin
-      hit <= |match;
-      rnti_index <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
+      hit <= |match || |match_masked;
+      masked <= !(|match) && |match_masked;
+      both <= |match && |match_masked;
+      if (|match) begin
+        rnti_index <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
+      end else begin
+        rnti_index <= match_masked[0] ? 2'd0 : match_masked[1] ? 2'd1 : match_masked[2] ? 2'd2 : 2'd3;
+      end
     end
   end
 

@@ -12,6 +12,7 @@ module decoder
   input  logic [15:0]              job_tag,
   input  logic [1:0]               job_size_index,
   input  logic [3:0]               job_rnti_enable,
+  input  logic                     job_ant_sel,
   input  logic [63:0]              job_rnti,
   input  logic [15:0]              job_done_tag,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -29,6 +30,7 @@ module decoder
 );
 
   typedef struct packed {
+    logic        ant_sel;
     logic        final_job;
     logic [6:0]  k;
     logic [15:0] tag;
@@ -51,6 +53,7 @@ module decoder
     job_context.tag = job_tag;
     job_context.size_index = job_size_index;
     job_context.rnti_enable = job_rnti_enable;
+    job_context.ant_sel = job_ant_sel;
     job_context.rnti = job_rnti;
     job_context.done_tag = job_done_tag;
     job_context.errors = job_done_status[27:25];
@@ -255,6 +258,8 @@ module decoder
   logic         result_valid;
   logic         hit;
   logic [1:0]   rnti_index;
+  logic         masked;
+  logic         both;
   logic [55:0]  payload;
 
   assign traceback_idle = trace_state_q == TRACE_IDLE;
@@ -279,11 +284,14 @@ module decoder
     .k           (traceback_context_q.k),
     .rnti_enable (traceback_context_q.rnti_enable),
     .rnti        (traceback_context_q.rnti),
+    .mask_enable (traceback_context_q.ant_sel && traceback_context_q.size_index == 2'd0),
     .bit_valid   (trace_bit_valid),
     .bit_value   (trace_bit),
     .result_valid(result_valid),
     .hit         (hit),
     .rnti_index  (rnti_index),
+    .masked      (masked),
+    .both        (both),
     .payload     (payload)
   );
 
@@ -366,7 +374,7 @@ module decoder
                      stream_hits_q, stream_decodes_q, traceback_context_q.beats};
     end else begin
       push_record = {traceback_context_q.tag, rnti_index, traceback_context_q.size_index,
-                     4'd0, payload};
+                     2'd0, both, masked, payload};
     end
   end
 

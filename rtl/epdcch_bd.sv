@@ -112,6 +112,7 @@ module epdcch_bd
   logic [23:0]   cur_cand1;
   logic [15:0]   cur_c_rnti;
   logic [3:0]    cur_rnti_enable;
+  logic          cur_ant_sel;
   logic [63:0]   cur_rnti;
   logic [30:0]   cur_csi_nzp;
   logic [30:0]   cur_csi_zp;
@@ -175,6 +176,7 @@ module epdcch_bd
     .cur_cand1          (cur_cand1),
     .cur_c_rnti         (cur_c_rnti),
     .cur_rnti_enable    (cur_rnti_enable),
+    .cur_ant_sel        (cur_ant_sel),
     .cur_rnti           (cur_rnti),
     .cur_csi_nzp        (cur_csi_nzp),
     .cur_csi_zp         (cur_csi_zp),
@@ -275,6 +277,7 @@ module epdcch_bd
   logic [15:0]   job_tag;
   logic [1:0]    job_size_index;
   logic [3:0]    job_rnti_enable;
+  logic          job_ant_sel;
   logic [63:0]   job_rnti;
   logic [15:0]   job_done_tag;
   logic [27:0]   job_done_status;
@@ -312,6 +315,7 @@ module epdcch_bd
     .cur_cand1          (cur_cand1),
     .cur_c_rnti         (cur_c_rnti),
     .cur_rnti_enable    (cur_rnti_enable),
+    .cur_ant_sel        (cur_ant_sel),
     .cur_rnti           (cur_rnti),
     .cur_csi_nzp        (cur_csi_nzp),
     .cur_csi_zp         (cur_csi_zp),
@@ -336,6 +340,7 @@ module epdcch_bd
     .job_tag            (job_tag),
     .job_size_index     (job_size_index),
     .job_rnti_enable    (job_rnti_enable),
+    .job_ant_sel        (job_ant_sel),
     .job_rnti           (job_rnti),
     .job_done_tag       (job_done_tag),
     .job_done_status    (job_done_status),
@@ -356,6 +361,7 @@ module epdcch_bd
     .job_tag        (job_tag),
     .job_size_index (job_size_index),
     .job_rnti_enable(job_rnti_enable),
+    .job_ant_sel    (job_ant_sel),
     .job_rnti       (job_rnti),
     .job_done_tag   (job_done_tag),
     .job_done_status(job_done_status),

@@ -30,6 +30,7 @@ module gather (
   input  logic [23:0]  cur_cand1,
   input  logic [15:0]  cur_c_rnti,
   input  logic [3:0]   cur_rnti_enable,
+  input  logic         cur_ant_sel,
   input  logic [63:0]  cur_rnti,
   input  logic [30:0]  cur_csi_nzp,
   input  logic [30:0]  cur_csi_zp,
@@ -58,6 +59,7 @@ module gather (
   output logic [15:0]  job_tag,
   output logic [1:0]   job_size_index,
   output logic [3:0]   job_rnti_enable,
+  output logic         job_ant_sel,
   output logic [63:0]  job_rnti,
   output logic [15:0]  job_done_tag,
   output logic [27:0]  job_done_status,
@@ -416,6 +418,7 @@ module gather (
       endcase
       job_tag <= {2'b00, search_carrier, search_subframe, candidate_set, candidate_level, candidate_index};
       job_rnti_enable <= cur_rnti_enable;
+      job_ant_sel <= cur_ant_sel;
       job_rnti <= cur_rnti;
     end else if (phase == REPORT && !job_valid) begin
       job_done_only <= 1'b1;

@@ -1,9 +1,15 @@
+from collections import namedtuple
+
 from .coding import crc16, rnti_bits, round_shift, saturate, viterbi
 from .gold import dmrs_c_init, gold_sequence
 from .resource import (PILOT_SUBCARRIERS, PILOT_SYMBOLS, candidate_elements, cover,
                        scrambling_bits)
 
 BEATS_PER_PAIR = 56
+PORT1_MASK = 0x0001
+
+# RNTI index of a hit, whether a masked compare gave it, whether both kinds matched
+Match = namedtuple("Match", "index masked both")
 
 
 def to_signed(value, bits):
@@ -108,14 +114,26 @@ def dematch(soft, size):
     return entries
 
 
-def check_crc(config, bits, payload_size):
-    """Index of the lowest enabled RNTI whose mask matches, or None."""
+def check_crc(config, bits, payload_size, antenna_selection=False):
+    """The first compare that matches, or None.
+
+    The enabled RNTIs are compared in index order, and then, with antenna selection, the same
+    RNTIs under the port-1 mask (TS 36.212, clause 5.3.3.2).
+    """
     parity = crc16(bits[:payload_size])
     received = bits[payload_size:payload_size + 16]
-    for index in range(4):
-        if config.rnti_enable >> index & 1:
-            if [p ^ x for p, x in zip(parity, rnti_bits(config.rntis[index]))] == received:
-                return index
+    enabled = [index for index in range(4) if config.rnti_enable >> index & 1]
+
+    def matching(mask):
+        return [index for index in enabled
+                if [p ^ x for p, x in zip(parity, rnti_bits(config.rntis[index] ^ mask))] == received]
+
+    plain = matching(0)
+    masked = matching(PORT1_MASK) if antenna_selection else []
+    if plain:
+        return Match(plain[0], 0, int(bool(masked)))
+    if masked:
+        return Match(masked[0], 1, 0)
     return None
 
 
@@ -134,7 +152,7 @@ def cached_viterbi(entries, size, trace):
 
 
 def decode(config, grid, estimates, subframe, frame, set_index, ecces, size_index, trace=None):
-    """One decode: returns (decoded bits, matching RNTI index or None)."""
+    """One decode: returns (decoded bits, Match or None)."""
     payload_size = config.sizes[size_index]
     size = payload_size + 16
     elements = candidate_elements(config, set_index, ecces, subframe, frame)
@@ -143,7 +161,7 @@ def decode(config, grid, estimates, subframe, frame, set_index, ecces, size_inde
     soft = [-q if scrambling[k] else q for k, q in enumerate(soft)]
     entries = dematch(soft, size)
     bits = cached_viterbi(entries, size, trace)
-    match = check_crc(config, bits, payload_size)
+    match = check_crc(config, bits, payload_size, config.ant_sel and size_index == 0)
     if trace is not None:
         trace.update(elements=elements, soft=soft, entries=entries, bits=bits, match=match)
     return bits, match

@@ -16,7 +16,7 @@ TABLE_MASKS = {
     0x10: 0x00FFFFFF,
     0x14: 0x00FFFFFF,
     0x18: 0x0000FFFF,
-    0x1C: 0x0000000F,
+    0x1C: 0x0000010F,
     0x20: 0x0000FFFF,
     0x24: 0x0000FFFF,
     0x28: 0x0000FFFF,
@@ -74,7 +74,8 @@ class Config:
         self.sets = [SetConfig(registers[0x08], registers[0x10]),
                      SetConfig(registers[0x0C], registers[0x14])]
         self.n_rnti = registers[0x18]
-        self.rnti_enable = registers[0x1C]
+        self.rnti_enable = registers[0x1C] & 0xF
+        self.ant_sel = registers[0x1C] >> 8 & 1
         self.rntis = [registers[0x20 + 4 * i] for i in range(4)]
         self.csi_nzp = self.csi(registers[0x30])
         self.csi_zp = self.csi(registers[0x34])
@@ -143,7 +144,8 @@ def empty_table():
 
 
 def make_table(pairs, sets, n_rnti, rntis, sizes=(56,), start_symbol=1, crs_ports=1, crs_shift=0,
-               softbit_shift=10, rnti_enable=None, csi_nzp=(0, 5, 0), csi_zp=(0, 5, 0), sync_pairs=0):
+               softbit_shift=10, rnti_enable=None, ant_sel=0, csi_nzp=(0, 5, 0), csi_zp=(0, 5, 0),
+               sync_pairs=0):
     """Register values of a table. pairs: (PRB, set) in stream order; sets: dicts with
     distributed, data_id, dmrs_id and candidates (M_L for L = 1 .. 32); csi: (mask, period in ms,
     offset)."""
@@ -164,6 +166,7 @@ def make_table(pairs, sets, n_rnti, rntis, sizes=(56,), start_symbol=1, crs_port
         table[0x10 + 4 * set_index] = candidates
     table[0x18] = n_rnti
     table[0x1C] = (1 << len(rntis)) - 1 if rnti_enable is None else rnti_enable
+    table[0x1C] |= ant_sel << 8
     for index, rnti in enumerate(rntis):
         table[0x20 + 4 * index] = rnti
     for offset, (mask, period, start) in ((0x30, csi_nzp), (0x34, csi_zp)):
@@ -179,7 +182,8 @@ def hit_record(carrier, subframe, set_index, level, candidate, match, size_index
     payload = 0
     for bit in bits[:payload_size]:
         payload = payload << 1 | bit
-    data = match << 62 | size_index << 60 | payload << (56 - payload_size)
+    data = match.index << 62 | size_index << 60 | match.both << 57 | match.masked << 56
+    data |= payload << (56 - payload_size)
     return tag, data
 
 

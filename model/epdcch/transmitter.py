@@ -2,7 +2,7 @@ import math
 
 from .coding import attach_crc, conv_encode, rate_match
 from .gold import dmrs_c_init, gold_sequence
-from .receiver import BEATS_PER_PAIR
+from .receiver import BEATS_PER_PAIR, PORT1_MASK
 from .registers import Config
 from .resource import (PILOT_SUBCARRIERS, PILOT_SYMBOLS, candidate_ecces, candidate_elements, cover,
                        scrambling_bits)
@@ -44,14 +44,16 @@ class StreamBuilder:
             self.channel[key] = complex(self.rng.gauss(0, scale), self.rng.gauss(0, scale))
         return self.channel[key]
 
-    def place(self, set_index, level, candidate, size_index, rnti_index, payload=None):
+    def place(self, set_index, level, candidate, size_index, rnti_index, payload=None, antenna=0):
+        """antenna is the UE's transmit antenna port (0 or 1) under antenna selection."""
         config = self.config
         ecces = candidate_ecces(config, set_index, level, candidate, self.subframe)
         elements = candidate_elements(config, set_index, ecces, self.subframe, self.frame)
         size = config.sizes[size_index]
         if payload is None:
             payload = [self.rng.getrandbits(1) for _ in range(size)]
-        bits = dci_codeword(payload, config.rntis[rnti_index], 2 * len(elements))
+        mask = config.rntis[rnti_index] ^ (PORT1_MASK if antenna else 0)
+        bits = dci_codeword(payload, mask, 2 * len(elements))
         scrambling = scrambling_bits(config, set_index, self.subframe)
         bits = [b ^ scrambling[k] for k, b in enumerate(bits)]
         scale = self.amplitude / math.sqrt(2)
@@ -62,7 +64,7 @@ class StreamBuilder:
             value = complex(1 - 2 * bits[2 * index], 1 - 2 * bits[2 * index + 1]) * scale
             for a in range(2):
                 self.signal[pair][a][symbol][subcarrier] += self.gain(pair, port, a) * value
-        self.placed.append((set_index, level, candidate, size_index, rnti_index, payload))
+        self.placed.append((set_index, level, candidate, size_index, rnti_index, payload, antenna))
         return payload
 
     def add_pilots(self):
