@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/epdcch_bd.toml
+SIGNOFF_IDLE_CONFIG = signoff/epdcch_bd_idle.toml
 PLACED_ODB = build/flow/results/asap7/epdcch_bd/base/3_place.odb
 
 include Makefile.flow
@@ -19,8 +20,8 @@ help:
 	@echo "ci           everything that continuous integration runs"
 	@echo "signoff      the whole flow and a full signoff run"
 	@echo "handoff      GDS, LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final layout in build/handoff"
-	@echo "eco_bench    signoff's design and bench checks on release 1.1's patched sources"
-	@echo "handoff_eco  the hand-off views of release 1.1 in build/handoff_eco"
+	@echo "eco_signoff  a functional ECO (ECO_CHANGE, ECO_CONFIG) on the final layout and its sign-off"
+	@echo "handoff_eco  the hand-off views of the ECO layout in build/handoff_eco"
 
 model:
 	$(PYTHON) model/selftest.py
@@ -45,18 +46,18 @@ mutants:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
 
-# The mutant runs and the flow use their own cores side by side; release 1.1's bench and the checks of the placed
-# design share the cores after that.
-ci: model cases_check eco_cases_check eco_route_blocked_check
+# The mutant runs and the flow use their own cores side by side; the checks of the placed design share the cores after
+# that.
+ci: model cases_check eco_route_blocked_check
 	$(MAKE) -j2 mutants place
-	$(MAKE) -j4 early checks_placed checks_fails_placed eco_bench
+	$(MAKE) -j4 early checks_placed checks_fails_placed
 
-# both run even when the first fails; SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+# Every step runs even when one fails; SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# figures. The idle variant differs from the block's configuration only in its power window and goal.
 SIGNOFF_ARGS ?=
-# Release 1.1's ECO starts from the database that release 1.0's run has just signed off (Makefile.eco).
 signoff: signoff_flow
 	status=0; \
 	$(MAKE) checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco_signoff || status=1; \
+	signoff run $(SIGNOFF_IDLE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Functional ECO on the routed database of the frozen design, run by make through the flow's run target in the eco
-# variant: the netlist change of eco/antenna_selection.tcl, placed in the fillers' sites, hung on the clock tree and
-# the scan chains, with its nets sized and routed globally. The detailed route of the touched nets follows in a
+# variant: the netlist change of ECO_CHANGE, placed in the fillers' sites, hung on the clock tree and the scan chains,
+# with its nets sized and routed globally. The detailed route of the touched nets follows in a
 # scratch design of its own (eco/route.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/trace.tcl
@@ -30,7 +30,7 @@ remove_fillers
 global_route -start_incremental
 
 # netlist delta
-# The change is written as cells on the start database's registers and module ports (eco/antenna_selection.tcl). A
+# The change is written as cells on the start database's registers and module ports (ECO_CHANGE). A
 # register's value is the complement of its QN pin and its D pin takes the next value, as the synthesis maps every
 # flop, and module ports keep their polarity.
 set ::eco_cells {}
@@ -125,7 +125,7 @@ proc eco_rewire {base pin net} {
   $iterm connect $net
 }
 
-source [file join [file dirname [info script]] antenna_selection.tcl]
+source $::env(ECO_CHANGE)
 utl::info FLW 974 "netlist delta: [llength $::eco_cells] cells, [llength $::eco_registers] of them registers"
 
 # placement

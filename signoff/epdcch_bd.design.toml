@@ -1,35 +1,11 @@
-include = "signoff/epdcch_bd.limits.toml"
-name = "epdcch_bd-eco"
-design = "build/eco/design.json"
+# the implementation: sources, modes, macros, scan and crossings
+design = "design.json"
 patience = 4
 
-# release 1.1: the antenna selection ECO on the routed database of release 1.0, built by the same make
 [files]
-synth = "build/flow/results/asap7/epdcch_bd/eco/1_2_yosys.v"
-odb = "build/flow/results/asap7/epdcch_bd/eco/6_final.odb"
-gds = "build/flow/results/asap7/epdcch_bd/eco/6_final.gds"
-
-[frozen]
-start = "build/flow/results/asap7/epdcch_bd/base/6_final.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-
-# targets of the ECO: 188 cells of the change with room for delay cells and buffers, no start cell moved or removed,
-# and the nets that the route takes up again (runs/eco.rst gives the estimate of each trial)
-[[goal]]
-figure = "cells_added"
-max = 260
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 850
+synth = "build/flow/results/asap7/epdcch_bd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/epdcch_bd/base/6_final.odb"
+gds = "build/flow/results/asap7/epdcch_bd/base/6_final.gds"
 
 [[mode]]
 name = "func"

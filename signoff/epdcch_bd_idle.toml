@@ -1,0 +1,13 @@
+include = ["signoff/epdcch_bd.limits.toml", "signoff/epdcch_bd.design.toml"]
+name = "epdcch_bd-idle"
+
+# Idle power, from 200 cycles after the STALLS read that follows the last done record to the end of the drain:
+# both clocks running, configuration committed, no stream, no decode in flight and the result port empty
+# (scripts/power_windows.py).
+[power]
+from_ns = 73761.667
+to_ns = 75596.171
+
+[[goal]]
+figure = "power_mw"
+max = 22.6
