@@ -199,7 +199,8 @@ table illegal. Bits 7:4 and 31:9 of RNTI_ENABLE are reserved.
 
 Release 1.0 has no antenna selection. In that release bit 8 of
 RNTI_ENABLE is reserved (it reads as 0 and ignores writes), no masked
-compare is made and data[57:56] of every hit record are zero.
+compare is made and data[57:56] of every hit record are zero. Release 1.1
+added it by a functional ECO, and from release 2.0 it is part of the RTL.
 
 Commit
 ~~~~~~

@@ -47,7 +47,7 @@ access whose outcome would depend on how far a stream in flight has got.
 Antenna selection
 -----------------
 
-For release 1.1 the model makes the masked compares of the decoding
+From release 1.1 the model makes the masked compares of the decoding
 algorithm chapter, in the order given there. With the RNTI index of a hit
 it returns whether the hit came from a masked compare and whether
 compares of both kinds matched, which give data[56] and data[57] of the

@@ -275,32 +275,31 @@ bank added to the workload's power. Signal routing uses M1 to M7.
 LVT is the primary threshold (flops and clock tree). RVT and SLVT are
 loaded, with SLVT at most 28% of the cells.
 
-Release 1.1
------------
+Functional ECO
+--------------
 
-Release 1.1 adds the antenna selection mask (``ant_sel`` in the interface
+Release 1.1 added the antenna selection mask (``ant_sel`` in the interface
 chapter, masked compares in the decoding algorithm chapter) as a
-functional ECO on the signed-off layout of release 1.0. The RTL,
-constraints and flow scripts of release 1.0 stay as they are, so that
-``make signoff`` still builds and signs off the release 1.0 database with
-its own configuration. The RTL and test changes of release 1.1 are a
-patch in ``eco/``, which make applies to a copy of the sources, and the
-ECO itself is a script on the routed database.
+functional ECO on the signed-off layout of release 1.0, with its RTL and
+test changes kept as a patch beside the unchanged release 1.0 sources.
+From release 2.0 the change is part of the RTL, model, testbench and
+cases. The ECO stage stays in the project for later metal-only changes of
+a release, and works as follows. The change is a Tcl script that adds
+cells on the start database's registers and module ports, with its own
+sign-off configuration.
 
-The ECO starts from the routed database that the same ``make signoff``
-has just built and signed off with the release 1.0 configuration, and it
-is judged against that run's figures. The detailed router does not repeat
-its passes exactly, so this start differs from the release 1.0 layout by
-a few picoseconds in its routing. Release 1.1 is therefore handed off as a
-complete set of views, for the chip to verify again, and not as a change
-to the views of release 1.0. The ECO has its own sign-off configuration, a
+The ECO starts from the routed database that the same build has just
+signed off, and it is judged against that run's figures. The detailed
+router does not repeat its passes exactly, so this start differs from the
+released layout by a few picoseconds in its routing. An ECO release is
+therefore handed off as a complete set of views, for the chip to verify
+again, and not as a change to the earlier views. The ECO has its own sign-off configuration, a
 variant of ``epdcch_bd`` that includes the same locked limits, names the
 start database in its ``[frozen]`` table and sets its own targets for
 cells added, moved and removed and for nets rerouted. Its ``rtl`` and
-``equiv`` checks hold the final netlist to the patched RTL, and its
+``equiv`` checks hold the final netlist to the changed RTL, and its
 ``frozen`` check compares the final layout with the start and gives those
-four figures. A ``make signoff`` from a clean checkout builds the frozen
-design and then the ECO, with no step by hand.
+four figures.
 
 No cell of the start database is moved or removed, apart from the filler
 cells in the sites that new cells take. Cells are added for the new
@@ -326,8 +325,7 @@ cell's pins, or that the router's markers name, is routed again with them.
 The run record gives the count of nets rerouted, which the ``frozen``
 check of the ECO's sign-off run also reports.
 
-The constraints, budgets and limits are those of release 1.0. The margins
-of the start are thin (runs ``clean3`` and ``clean4`` of release 1.0 gave
-hold +3.0 ps at FF, setup +7.3 and +9.5 ps at SS and a worst clock slew of
-57.4 ps against 60 ps at TT), so the new registers are placed on paths
-with room wherever there is a choice.
+The constraints, budgets and limits are those of the release. The margins
+of the start are thin (release 1.0 gave hold +3.0 ps at FF and a worst
+clock slew of 57.4 ps against 60 ps at TT), so new registers are placed
+on paths with room wherever there is a choice.

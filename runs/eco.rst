@@ -11,7 +11,10 @@ of the sources in ``build/eco/src``. The ECO itself is
 (detailed route of the touched nets), ``eco/repair.tcl`` (setup and hold
 on extracted parasitics) and ``eco/fill.tcl``, in that order, from
 ``Makefile.eco``. Its sign-off configuration is
-``signoff/epdcch_bd_eco.toml``.
+``signoff/epdcch_bd_eco.toml``. The patch, the netlist change and that
+configuration are files of commit ``ac4ec1d``; from release 2.0 the change
+is in the RTL and they are no longer in the head, where ``eco/eco.tcl``
+sources the change named by ``ECO_CHANGE``.
 
 Release 1.1 comes from run ``clean5`` (next section): one
 ``make signoff`` from a clean checkout that built release 1.0 and then

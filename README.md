@@ -13,66 +13,49 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 1.1 is signed off.** It adds the antenna selection mask
-(`RNTI_ENABLE` bit 8, `ant_sel`; interface and decoding algorithm
-chapters of the specification) as a functional ECO on the routed database
-of release 1.0. Run `clean5`: one uninterrupted
+**Release 2.0 is in progress and not signed off.** It takes release
+1.1's antenna selection mask into the RTL, cuts the power of the search
+and of idle with clock gating, and adds spare cells, at the same locked
+limits, outline and pins. Its power targets are sign-off's `power_mw` on
+the workload run at TT in two windows: at most 43.0 mW over the search
+(`signoff/epdcch_bd.toml`) and at most 22.6 mW in idle
+(`signoff/epdcch_bd_idle.toml`, a variant that differs only in its window
+and goal). `make signoff` runs both. The state of 2.0 is under What is
+closed and what is open, below.
+
+**Release 1.1 is signed off**, as a functional ECO on the routed database
+of release 1.0: run `clean5`, one uninterrupted
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
-commit `ac4ec1d` with an empty build folder (2 h 49 min) built release
-1.0, signed it off (**SIGNOFF PASS**, 28 checks) and passed the project's
-own checks on it, then ran the ECO on that database (`Makefile.eco`) and
-signed it off with the ECO's configuration, `signoff/epdcch_bd_eco.toml`,
-which includes the same locked limits (**SIGNOFF PASS**, 29 checks), with
-the project's own checks passing on the ECO layout. On that layout
+commit `ac4ec1d` with an empty build folder (2 h 49 min), built release
+1.0, signed it off (**SIGNOFF PASS**, 28 checks), ran the ECO on that
+database and signed it off with the ECO's configuration of that commit,
+`signoff/epdcch_bd_eco.toml` (**SIGNOFF PASS**, 29 checks), with the
+project's own checks passing on both layouts. On that layout
 `signoff run signoff/epdcch_bd_eco.toml --release` ended **SIGNOFF PASS**
-(30 checks, 18 min) and `make handoff_eco` wrote release
-1.1's views with both of its checks passing (12 min). Figures of
+(30 checks) and `make handoff_eco` wrote release 1.1's views. Figures of
 release 1.1 below are from `clean5` (`runs/eco.rst`, Release run
-`clean5`); `runs/signoff.csv` holds that run's rows of both
-configurations.
+`clean5`).
 
-![release 1.1: the ECO's new cells](runs/eco_cells.png)
-
-The ECO added 189 cells (16 scan flops on their siblings' clock leaves,
-stitched into the chains of their leaf, 1 buffer and 172 gates), moved and
-removed none, swapped the threshold voltage of 91 and routed 713 nets
-again, in 43 minutes from the signed-off database to its own sign-off
-result. No pin, outline, macro or supply changed.
-
-**Release 1.0** is signed off: run `clean4`, one uninterrupted
+**Release 1.0 is signed off**: run `clean4`, one uninterrupted
 `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of
-commit `43fcd3c` with an empty build folder, ends **SIGNOFF PASS** with
-the locked limits (28 checks pass; frozen, antenna, rebuilt, levels and
-faults have nothing to judge, and record was written by that run), and
-the project's own checks pass in the same make (`runs/closure.rst`,
-Repeat clean-checkout run). It took 2 h 50 min. The RTL, constraints and
-flow scripts of release 1.0 are unchanged since `43fcd3c`; later commits
-add release 1.1 (`eco/`, `Makefile.eco`, `signoff/epdcch_bd_eco.toml`),
-records and documents, and extend one of the project's checks in a way
-that leaves the release 1.0 database as it is (`scripts/flow_check.tcl`
-now reads a routed database's wires). Run `clean5` rebuilt release 1.0
-from `ac4ec1d` on the way to 1.1 and signed it off again, with a routing
-that differs from `clean4`'s (setup +5.2 ps at SS against +9.5 ps; see
-below). Figures of release 1.0 are from run `clean4` unless a row
-names another. The RTL was frozen at `27a579e` and changed once since, at
-`c70f377` (`runs/rtl_freeze.rst`).
+commit `43fcd3c`, ended **SIGNOFF PASS** (28 checks) with the project's
+own checks passing (`runs/closure.rst`, Repeat clean-checkout run). The
+released layout of 1.0 is that of commit `eb57116` (run `clean3`, passed
+by `signoff run --release`); `43fcd3c` reads the same flow inputs, and
+the detailed router on 12 threads does not repeat its passes exactly, so
+a rebuild differs in its routing by a few picoseconds of slack.
 
-The released layout of 1.0 is that of commit `eb57116`, signed off by the
-earlier run `clean3` and passed by `signoff run --release` on the same
-layout (SIGNOFF PASS, 29 checks). That run's checkout moved from
-`6bb0bb4` to `eb57116` during its detailed route and its sign-off came
-from a second make, which is why `clean4` was run. `43fcd3c` reads the
-same flow inputs as `eb57116` (two comment lines differ), and every stage
-up to global route printed the same figures in both runs; the detailed
-router on 12 threads does not repeat its passes exactly, so a rebuild
-gives a layout that differs in its routing by a few picoseconds of slack
-(`clean3` against `clean4` in the record). The hand-off views (GDS, LEF,
-Liberty at SS, TT and FF, netlist with and without supplies, SPEF,
-standalone constraints and corner reports) are rebuilt by
-`make signoff FLOW_CORES=12` and then `make handoff`, and described with
-`clean3`'s figures in `doc/integration.rst`. On `clean4`'s layout the
-same gate passed again: `signoff run --release` (SIGNOFF PASS, 29 checks,
-1,170 s) and `make handoff` with both its checks (863 s).
+To rebuild releases 1.0 and 1.1: check out `ac4ec1d` in a fresh clone
+with an empty build folder and run `make signoff FLOW_CORES=12`, which
+builds and signs off 1.0 and then runs 1.1's ECO and its sign-off; then
+`make handoff` (1.0's views),
+`signoff run signoff/epdcch_bd_eco.toml --release --out build/signoff/eco_release`
+and `make handoff_eco` (1.1's views). At that commit the antenna change is
+a patch (`eco/antenna_selection.patch`) applied to a copy of the sources.
+Since release 2.0 it is in `rtl/`, `model/`, `tb/` and `tests/cases`
+(commit `43204fd`); the patch, the ECO's netlist change and its sign-off
+configuration left the head, and the ECO stage (`Makefile.eco`, `eco/`)
+stays for later changes.
 
 ## Targets and results of release 1.0
 
@@ -105,15 +88,10 @@ same gate passed again: `signoff run --release` (SIGNOFF PASS, 29 checks,
 ## Release 1.1
 
 The change is specified in the interface and decoding algorithm chapters
-and reviewed as DR16 to DR19 (`doc/design_review.rst`). The patch
-`eco/antenna_selection.patch` holds the RTL, model, cases and bench of
-1.1; `make eco_sources` applies it to a copy in `build/eco/src`, where the
-patched bench passes its 12 runs (`make eco_bench`) and the patched cases
-equal what the patched generator writes (`make eco_cases_check`). The
-release 1.0 bench still passes on the release 1.0 RTL (`make bench`, in
-CI). The ECO stage starts from the database that the same
-`make signoff` has just signed off with the release 1.0 configuration,
-and saves a database after each of its steps.
+and reviewed as DR16 to DR19 (`doc/design_review.rst`). At `ac4ec1d` the
+ECO stage started from the database that the same `make signoff` had just
+signed off with the release 1.0 configuration, and saved a database
+after each of its steps.
 
 Targets of release 1.1, all from sign-off run `clean5` of `ac4ec1d`
 with `signoff/epdcch_bd_eco.toml` unless the row says otherwise:
@@ -163,16 +141,25 @@ netlist with and without supplies, SPEF, standalone constraints and
 corner reports with insertion delay and skew. They replace those of 1.0
 (`doc/integration.rst`, Release 1.1).
 
-To rebuild release 1.0: `make signoff FLOW_CORES=12` from a clean
-checkout, then `make handoff`. To rebuild release 1.1: the same
-`make signoff`, which runs the ECO after release 1.0's sign-off
-(`make eco_signoff`), then
-`signoff run signoff/epdcch_bd_eco.toml --release --out build/signoff/eco_release`
-and `make handoff_eco`. The detailed router does not repeat its passes
-exactly (below), so a rebuild gives a release 1.0 layout, and so an ECO
-start, that differs from `clean5`'s by a few picoseconds.
-
 ## What is closed and what is open
+
+Release 2.0, closed so far: the roll-in of release 1.1 (the locked
+testbench and its cases pass on the rolled-in RTL, 16 of 16 items,
+`candidate_cycles` 235.2, `search_cycles` 60,916; `signoff lock` passes;
+`tb/pending` is the locked list and `signoff/pending` is gone), the two
+power windows read from the workload run (`scripts/power_windows.py`,
+search 11,341.029 to 73,353.517 ns, idle 73,761.667 to 75,596.171 ns),
+and the first two measures in the SRAM wrappers (each macro clocked
+through a gate enabled by its access, each read register loaded only in
+the cycle after a read).
+
+Release 2.0, open: the baseline run of the rolled-in design without
+measures and its power breakdown, the group clock gates for idle, the
+tree scripts that keep each macro gate in the clock path (until they do,
+the flow cuts the macro gate out), spare cells, the own gating bench,
+the power management chapter of the specification, DR20 to DR24 in the
+review table, and the clean-checkout `make signoff` of 2.0 with its
+release run and hand-off.
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the RTL at full size, frozen, the self-checking testbench, mutants and
@@ -268,17 +255,16 @@ is one flat level, so sign-off's timing is flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input; for release 1.1 the patched cases, the patched bench and the ECO route's pin-stop test |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input, and the ECO route's pin-stop test |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
-| `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes 1 h 20 min to 1 h 52 min on 12 threads and 40 GB), the project's own checks and a full `signoff` run; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff FLOW_CORES=12` | the flow to GDS (detailed routing takes 1 h 20 min to 1 h 52 min on 12 threads and 40 GB), the project's own checks and full `signoff` runs of the block (search power) and of its idle variant; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`: GDS, LEF abstract checked against the GDS, Liberty at SS, TT and FF, netlist with and without supplies, SPEF, standalone constraints and timing reports by mode and corner, in `build/handoff` (`doc/integration.rst`) |
-| `make eco_bench`, `make eco_cases_check` | release 1.1's patched sources in `build/eco/src`: `signoff` lock, design and bench checks, and the patched cases against the patched generator |
 | `make eco_route_blocked_check` | the ECO route's reading of a router stop on an unreachable pin (DRT-1231, DRT-0073), on a small block built from the platform's LEFs and the router logs in `tests/cases/eco` (in `make ci`) |
-| `make eco_signoff` | release 1.1's ECO on the routed database of release 1.0 (`make signoff` runs it last), the project's own checks on the ECO layout and a full `signoff` run of `signoff/epdcch_bd_eco.toml` |
-| `make handoff_eco` | after `make signoff`: the hand-off views of release 1.1 in `build/handoff_eco`, by the targets of `make handoff` on the ECO layout |
+| `make eco_signoff ECO_CHANGE=... ECO_CONFIG=...` | a functional ECO (a Tcl netlist change) on the final layout, the project's own checks on the ECO layout and a full `signoff` run of its configuration |
+| `make handoff_eco` | after `make eco_signoff`: the hand-off views of the ECO layout in `build/handoff_eco`, by the targets of `make handoff` |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
@@ -297,6 +283,6 @@ command), OpenROAD-flow-scripts with OpenROAD and Yosys (with
 | `tests/cases/` | generated bench cases; planted bad inputs of the own checks (`checks/`); router logs for the ECO route's test (`eco/`) |
 | `constraints/` | sign-off constraints of the `func` and `shift` modes |
 | `flow/`, `scripts/` | ORFS configuration, hooks and checks |
-| `signoff/` | `signoff` configurations (release 1.0, and the ECO of release 1.1) and the specification's limits |
-| `eco/` | release 1.1: the RTL and bench patch, the ECO's scripts |
+| `signoff/` | `signoff` configurations (the block with its search window, its idle variant, and their common part) and the specification's limits |
+| `eco/` | the functional ECO stage's scripts |
 | `runs/` | run table, run records and layout pictures |
