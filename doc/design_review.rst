@@ -235,3 +235,99 @@ cases below were found and fixed in the change.
        is.
      - Bench case with RNTI0 = 0x003C, RNTI1 = 0x003D, ``ant_sel`` set
        and a port-1 grant of RNTI0
+
+Release 2.0
+-----------
+
+The power recovery of release 2.0 (specification, Power management) was
+reviewed against the requirements, the architecture and the block as
+released. The sustained workload, resets with gates closed, the scan
+enables of the new gates, APB accesses while idle, the macro read path at
+SS with a gate added (over 400 ps left), a group gate's enable time
+(about 600 ps) and the reach of the search target were worked through.
+Access rates in the workload were estimated at about 7% of the cycles for
+a tone bank, 3% for an estimate bank and 68% for a survivor bank. The
+cases below were found and fixed before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR20
+     - high
+     - Sign-off's power adds the locked macro power (16.6 mW, the static
+       drop planning figures) to every macro whatever it does. The
+       macros' 38.79 mW in release 1.1 are 21.16 mW of clock pins,
+       1.03 mW of leakage and these 16.6 mW, so holding macro inputs
+       saves nothing, and an idle figure of 6.0 mW cannot be met as
+       sign-off measures power. A timer session of the project's own with
+       the constraints' clocks would charge every gated clock at the full
+       rate.
+     - The breakdown is taken from sign-off's own figures, input holding
+       is dropped, and idle is measured by sign-off on an idle window of
+       the workload run by a variant configuration (at most 22.6 mW, that
+       is 6.0 mW beyond the fixed 16.6 mW). Energy per subframe is given
+       with and without the fixed part.
+     - The baseline's breakdown summing to its sign-off figure
+       (``runs/power.rst``); the idle variant's sign-off run with its goal
+   * - DR21
+     - high
+     - The ``clock_gate`` cell (ICGx1) cannot drive a macro clock pin
+       (25 fF): about 210 ps of slew at TT against 60 ps. The tree scripts
+       of release 1.0 disconnect every macro clock pin and reconnect it
+       through a BUFx12 on an ungated net, so unchanged they would cut the
+       gate out and the macro would run ungated.
+     - Each macro is clocked by its gate through its own BUFx12 beside
+       the pin, both tree scripts keep the gate in the path, and hold at
+       the macro inputs is repaired for the gate's delay.
+     - Sign-off ``clocks`` at TT and ``electrical`` at SS on every macro
+       clock pin; ``equiv`` with each macro on its own gate; the macro
+       clock power in the breakdown following the access count; the
+       project's flow check of the macro clock path
+   * - DR22
+     - high
+     - A gate enabled only while its unit has work leaves registered
+       pulse outputs stuck. Gather's ``lane_valid`` and ``lane_last``
+       load 1 at the edge after its last issue; in the next cycle gather
+       has no work, its gate closes with both at 1, and the lanes take the
+       same tone every cycle, so soft bits land in later positions,
+       ``acc_last`` repeats and the decodes fail their CRC.
+     - A gate stays enabled until every registered valid, last or pulse
+       output of its group is back at its rest value, one cycle after the
+       last work.
+     - The testbench's workload runs bit-exact on RTL and netlist; the
+       clock gating bench asserts that every such output is at rest while
+       its group's gate is closed
+   * - DR23
+     - medium
+     - The gated units nest: the lanes and ``gold_seq`` are inside
+       ``gather``, and ``ratematch``, ``softbit_rf``, ``crc_check`` and
+       ``result_out`` inside ``decoder``. Lanes under a closed gather gate
+       never deliver ``acc_last``, so the block hangs. ``result_out``
+       under a closed decoder gate after the last done record with
+       ``res_ready`` low keeps its valid at 1, and the modem takes the
+       same record on every edge once ``res_ready`` rises.
+     - Groups are named by instance path. A group's gate is a sibling
+       from the ungated tree, or a parent's enable includes every child's,
+       and a valid output not yet taken counts as work.
+     - Clock gating bench: ``res_ready`` held low for 1,000 cycles past
+       the last done record, then raised, with exactly one record taken
+       for each posted
+   * - DR24
+     - medium
+     - A power figure over the whole workload run holds about 11 us of
+       APB configuration before the first beat and 2 us of STALLS read and
+       drain after the last done record, against 62 us of search. In
+       release 2.0 that time runs near idle, which lowers the whole-run
+       figure by about 6 mW with no change in the search, and the energy
+       per subframe would undercount the search.
+     - Search power is measured in a fixed window from the first beat to
+       the earlier last done record of releases 1.1 and 2.0, set in the
+       sign-off configuration; whole-run figures are reported beside it.
+     - The baseline's and release 2.0's windowed and whole-run figures
+       (``runs/power.rst``)
