@@ -8,7 +8,7 @@ include Makefile.flow
 include Makefile.checks
 include Makefile.eco
 
-.PHONY: help model cases cases_check bench mutants early ci signoff
+.PHONY: help model cases cases_check bench mutants power_whole early ci signoff
 
 help:
 	@echo "model        reference model self-test"
@@ -42,6 +42,10 @@ bench:
 MUTANT_JOBS ?= 10
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j $(MUTANT_JOBS)
+
+# power over the whole workload run, beside the windows of the two sign-off configurations
+power_whole:
+	signoff run signoff/epdcch_bd_whole.toml --only power --out build/signoff/power_whole -j 4
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early -j 4
