@@ -40,9 +40,10 @@ export SCAN_EXCLUDE = u_rst_clk/* u_rst_pclk/*
 export SYNC_FIRST_STAGES = *_sync/first_stage*
 
 # floorplan
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 2
+# Release 1.0's outline, which its floorplan took from 46% utilization at 3:2 with a 2 um margin. It is frozen, since
+# a synthesis that gives more cells would otherwise widen the die.
+export DIE_AREA = 0 0 253.342 170.236
+export CORE_AREA = 2.052 2.160 251.316 168.210
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2

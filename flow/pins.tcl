@@ -1,48 +1,26 @@
+# Every pin stays where release 1.0 placed it, so the block's abstract does not change between releases.
+# flow/pins.txt holds them, written by scripts/pin_table.tcl from release 1.0's final layout: tone stream on the west
+# edge above the tone banks, result port on the south half of the east edge, APB on its north half, clock, reset and
+# test pins on the north edge. The I/O placer crashes on fixed pins when side constraints are also set, so there are
+# none; scripts/flow_check.tcl checks the sides.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_left [expr {[$die xMin] / double($dbu)}]
-set die_right [expr {[$die xMax] / double($dbu)}]
-set die_top [expr {[$die yMax] / double($dbu)}]
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set die_centre [expr {($die_left + $die_right) / 2.0}]
-
-proc port_names {args} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $args {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+set pin_table [open [file join [file dirname [info script]] pins.txt]]
+set placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
   }
-  return $names
-}
-
-proc top_of {master_name} {
-  set top 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      set top [expr {max($top, [[$inst getBBox] yMax])}]
-    }
+  lassign $line name layer x_min y_min x_max y_max
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 930 "pin $name of flow/pins.txt is not a port of the design"
   }
-  return [expr {$top / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+  incr placed
 }
+close $pin_table
 
-# Pins stay clear of the banks and of their 2 um halos so that each has a free track into the core.
-set tone_low [expr {[top_of fakeram_256x128] + 4.0}]
-set result_low [expr {[top_of fakeram7_128x64] + 4.0}]
-
-# tone stream on the west edge, north of the tone banks
-set_io_pin_constraint -pin_names [port_names tone_*] -region left:$tone_low-$die_top
-
-# result port on the south half of the east edge, APB on the north half
-set_io_pin_constraint -pin_names [port_names res_*] -region right:$result_low-$die_middle
-set_io_pin_constraint -pin_names [port_names pclk presetn apb_*] -region right:$die_middle-$die_top
-
-# core clock in the middle of the north edge, reset and test pins beside it
-set clock_low [expr {$die_centre - 4.0}]
-set clock_high [expr {$die_centre + 4.0}]
-set_io_pin_constraint -pin_names [port_names clk] -region top:$clock_low-$clock_high
-set_io_pin_constraint -pin_names [port_names rst_n test_mode scan_en scan_in* scan_out*] -region top:*
+set signal_ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]]
+if {$placed != $signal_ports} {
+  utl::error FLW 931 "flow/pins.txt places $placed pins, the design has $signal_ports signal ports"
+}
