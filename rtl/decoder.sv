@@ -348,6 +348,8 @@ module decoder
 
     sram_128x64 u_sram (
       .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
       .enable    (bank_enable[b]),
       .write     (bank_write[b]),
       .address   (bank_address[b]),

@@ -402,6 +402,8 @@ module epdcch_bd
 
     sram_256x128 u_sram (
       .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
       .enable    (enable),
       .write     (tone_hit),
       .address   (address),
@@ -422,6 +424,8 @@ module epdcch_bd
 
     sram_32x46 u_sram (
       .clk       (clk),
+      .reset     (reset),
+      .scan_en   (scan_en),
       .enable    (est_write[bank] || est_read[bank]),
       .write     (est_write[bank]),
       .address   (address),

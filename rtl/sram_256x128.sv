@@ -1,5 +1,7 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -11,8 +13,20 @@ module sram_256x128 (
   logic [127:0] macro_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The macro is clocked only in the cycles that access it: its clock gate takes the access as enable (forced on
+  // while the domain is in reset, and opened by scan_en). The flow hangs the gate's clock pin on the net above a
+  // register leaf and drives the macro's clock pin from the gate through a clock buffer of its own, beside the pin.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk      (clk),
+    .enable   (enable || reset),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),
@@ -20,8 +34,23 @@ module sram_256x128 (
     .rd_out (macro_read)
   );
 
-  // macro output is registered before any logic
+  // The macro's output is registered before any logic. The read register loads only in the cycle after a read and
+  // holds the last word read otherwise.
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= enable && !write && !reset;
+  end
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_q || reset),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read[119:0];
   end
 

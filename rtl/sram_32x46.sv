@@ -1,18 +1,32 @@
 module sram_32x46 (
-  input  logic        clk,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [4:0]  address,
-  input  logic [43:0] write_data,
-  output logic [43:0] read_data
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [4:0]   address,
+  input  logic [43:0]  write_data,
+  output logic [43:0]  read_data
 );
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0] macro_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The macro is clocked only in the cycles that access it: its clock gate takes the access as enable (forced on
+  // while the domain is in reset, and opened by scan_en). The flow hangs the gate's clock pin on the net above a
+  // register leaf and drives the macro's clock pin from the gate through a clock buffer of its own, beside the pin.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk      (clk),
+    .enable   (enable || reset),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
   fakeram_32x46 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),
@@ -20,8 +34,23 @@ module sram_32x46 (
     .rd_out (macro_read)
   );
 
-  // macro output is registered before any logic
+  // The macro's output is registered before any logic. The read register loads only in the cycle after a read and
+  // holds the last word read otherwise.
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_q <= enable && !write && !reset;
+  end
+
+  clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_q || reset),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_read[43:0];
   end
 
