@@ -179,11 +179,29 @@ module config_regs
     assign active_ant_sel[carrier] = ant_sel;
   end
 
+  // control registers
+  // Counters, the commit check and the current table change only on a register access, a check in progress, a
+  // stream start or a count pulse, so they share one gate. The tables keep gates of their own on the free clock.
+  logic checking;
+  logic evaluate;
+  logic control_clock_enable;
+  logic control_clk;
+
+  assign control_clock_enable = reset || reg_request || reg_response || checking || evaluate || stream_start
+                             || stall_pulse || decode_pulse || hit_pulse;
+
+  clock_gate u_control_clock_gate (
+    .clk      (clk),
+    .enable   (control_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(control_clk)
+  );
+
   // current table
   logic [CARRIERS-1:0] current_select;
   table_t              current;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       current_select <= '0;
       cur_valid <= 1'b0;
@@ -246,7 +264,6 @@ module config_regs
   end
 
   // shadow lookup, shared by register reads and the commit check
-  logic       checking;
   logic [2:0] check_carrier;
   logic [4:0] check_step;
   logic [4:0] check_address;
@@ -328,7 +345,7 @@ module config_regs
 
   // a counter write clears the count before the event of the same cycle, so
   // that event is counted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       stalls <= 32'h0;
       decodes <= 32'h0;
@@ -359,7 +376,6 @@ module config_regs
   logic [CARRIERS-1:0] check_next;
   logic [2:0]          check_next_carrier;
   logic                check_last_step;
-  logic                evaluate;
   logic [4:0]          evaluate_step;
   logic [31:0]         check_word;
   logic                check_error;
@@ -470,7 +486,7 @@ module config_regs
   end
 
   // check sequencing
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       checking <= 1'b0;
       evaluate <= 1'b0;
@@ -537,7 +553,7 @@ module config_regs
   end
 
   // check state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     check_word <= lookup_value;
     evaluate_step <= check_step;
 

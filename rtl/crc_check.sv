@@ -13,7 +13,8 @@ module crc_check (
   output logic [1:0]  rnti_index,
   output logic        masked,
   output logic        both,
-  output logic [55:0] payload
+  output logic [55:0] payload,
+  output logic        busy
 );
 
   // The bits arrive last first, so each payload bit adds its own remainder
@@ -71,6 +72,8 @@ module crc_check (
       result_valid <= compare_q;
     end
   end
+
+  assign busy = compare_q || result_valid;
 
   always_ff @(posedge clk) begin
     if (compare_q) begin

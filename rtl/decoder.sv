@@ -26,7 +26,8 @@ module decoder
   output logic [63:0]              res_data,
   output logic [15:0]              res_tag,
   output logic                     decode_pulse,
-  output logic                     hit_pulse
+  output logic                     hit_pulse,
+  output logic                     busy
 );
 
   typedef struct packed {
@@ -124,8 +125,8 @@ module decoder
 
   // Job contexts are written once a decode, so they sit behind clock gates
   logic accumulate_clk;
-  logic viterbi_clk;
-  logic traceback_clk;
+  logic viterbi_context_clk;
+  logic traceback_context_clk;
 
   clock_gate u_accumulate_gate (
     .clk      (clk),
@@ -182,11 +183,27 @@ module decoder
   logic [2:0]  room;
   logic [1:0]  room_needed;
 
+  // viterbi pass
+  logic viterbi_start;
+  logic viterbi_busy;
+  logic viterbi_clock_enable;
+  logic viterbi_clk;
+
+  assign viterbi_start = pass_start && !accumulate_done_only_q;
+  assign viterbi_clock_enable = reset || viterbi_start || read_valid_q[1] || viterbi_busy;
+
+  clock_gate u_viterbi_clock_gate (
+    .clk      (clk),
+    .enable   (viterbi_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(viterbi_clk)
+  );
+
   viterbi u_viterbi (
-    .clk             (clk),
+    .clk             (viterbi_clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .start           (pass_start && !accumulate_done_only_q),
+    .start           (viterbi_start),
     .k               (accumulate_context_q.k),
     .entry_valid     (read_valid_q[1]),
     .entries         (read_data),
@@ -194,7 +211,8 @@ module decoder
     .survivor_address(survivor_address),
     .survivor_data   (survivor_data),
     .done            (viterbi_done),
-    .best_state      (viterbi_best)
+    .best_state      (viterbi_best),
+    .busy            (viterbi_busy)
   );
 
   // A decode goes to traceback only when the result FIFO can take its hit
@@ -202,14 +220,14 @@ module decoder
   assign room_needed = !viterbi_done_only_q && viterbi_context_q.final_job ? 2'd2 : 2'd1;
   assign handoff = viterbi_full_q && viterbi_finished_q && traceback_idle && room >= {1'b0, room_needed};
 
-  clock_gate u_viterbi_gate (
+  clock_gate u_viterbi_context_gate (
     .clk      (clk),
     .enable   (pass_start || reset),
     .scan_en  (scan_en),
-    .gated_clk(viterbi_clk)
+    .gated_clk(viterbi_context_clk)
   );
 
-  always_ff @(posedge viterbi_clk) begin
+  always_ff @(posedge viterbi_context_clk) begin
     viterbi_context_q <= accumulate_context_q;
     viterbi_done_only_q <= accumulate_done_only_q;
     viterbi_bank_q <= next_bank_q;
@@ -264,8 +282,21 @@ module decoder
 
   assign traceback_idle = trace_state_q == TRACE_IDLE;
 
+  logic traceback_busy;
+  logic traceback_clock_enable;
+  logic traceback_clk;
+
+  assign traceback_clock_enable = reset || trace_start_q || traceback_busy;
+
+  clock_gate u_traceback_clock_gate (
+    .clk      (clk),
+    .enable   (traceback_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(traceback_clk)
+  );
+
   traceback u_traceback (
-    .clk         (clk),
+    .clk         (traceback_clk),
     .reset       (reset),
     .start       (trace_start_q),
     .k           (traceback_context_q.k),
@@ -274,11 +305,25 @@ module decoder
     .read_address(trace_address),
     .read_data   (trace_data),
     .bit_valid   (trace_bit_valid),
-    .bit_value   (trace_bit)
+    .bit_value   (trace_bit),
+    .busy        (traceback_busy)
+  );
+
+  logic crc_check_busy;
+  logic crc_check_clock_enable;
+  logic crc_check_clk;
+
+  assign crc_check_clock_enable = reset || trace_start_q || trace_bit_valid || crc_check_busy;
+
+  clock_gate u_crc_check_clock_gate (
+    .clk      (clk),
+    .enable   (crc_check_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(crc_check_clk)
   );
 
   crc_check u_crc_check (
-    .clk         (clk),
+    .clk         (crc_check_clk),
     .reset       (reset),
     .start       (trace_start_q),
     .k           (traceback_context_q.k),
@@ -292,17 +337,18 @@ module decoder
     .rnti_index  (rnti_index),
     .masked      (masked),
     .both        (both),
-    .payload     (payload)
+    .payload     (payload),
+    .busy        (crc_check_busy)
   );
 
-  clock_gate u_traceback_gate (
+  clock_gate u_traceback_context_gate (
     .clk      (clk),
     .enable   (handoff || reset),
     .scan_en  (scan_en),
-    .gated_clk(traceback_clk)
+    .gated_clk(traceback_context_clk)
   );
 
-  always_ff @(posedge traceback_clk) begin
+  always_ff @(posedge traceback_context_clk) begin
     traceback_context_q <= viterbi_context_q;
     traceback_bank_q <= viterbi_bank_q;
   end
@@ -401,8 +447,22 @@ module decoder
     end
   end
 
+  logic result_out_busy;
+  logic result_out_clock_enable;
+  logic result_out_clk;
+
+  // a record held by res_ready keeps the gate open, so port_valid_q falls on the edge that takes it
+  assign result_out_clock_enable = reset || handoff || decode_result || trace_state_q == TRACE_DONE || result_out_busy;
+
+  clock_gate u_result_out_clock_gate (
+    .clk      (clk),
+    .enable   (result_out_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(result_out_clk)
+  );
+
   result_out u_result_out (
-    .clk          (clk),
+    .clk          (result_out_clk),
     .reset        (reset),
     .scan_en      (scan_en),
     .reserve      (handoff),
@@ -414,7 +474,17 @@ module decoder
     .res_ready    (res_ready),
     .res_valid    (res_valid),
     .res_data     (res_data),
-    .res_tag      (res_tag)
+    .res_tag      (res_tag),
+    .busy         (result_out_busy)
   );
+
+  // group enable
+  // Only registered terms, for the enable time of a gate at the root. Each inner group's enable is covered: the
+  // Viterbi start comes with accumulate_full_q, handoff with viterbi_full_q, decode_result with trace_state_q, and
+  // trace_bit_valid with the traceback's busy. job_ready rises in the first cycle after reset and after each pass,
+  // so its low state counts as work.
+  assign busy = !job_ready || accumulate_full_q || viterbi_full_q || trace_state_q != TRACE_IDLE || trace_start_q
+             || decode_pulse || hit_pulse || read_valid_q != '0 || matcher_busy
+             || viterbi_busy || traceback_busy || crc_check_busy || result_out_busy;
 
 endmodule

@@ -194,6 +194,7 @@ module epdcch_bd
   tone_in u_tone_in (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .tone_valid        (tone_valid),
     .tone_ready        (tone_ready),
     .tone_last         (tone_last),
@@ -242,8 +243,22 @@ module epdcch_bd
   logic [45:0]       est_read_data1;
   logic [1:0][43:0]  est_bank_read;
 
+  // pilot estimation
+  logic pilot_busy;
+  logic pilot_clock_enable;
+  logic pilot_clk;
+
+  assign pilot_clock_enable = reset || stream_start || pilot_busy;
+
+  clock_gate u_pilot_clock_gate (
+    .clk      (clk),
+    .enable   (pilot_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(pilot_clk)
+  );
+
   pilot_est u_pilot (
-    .clk               (clk),
+    .clk               (pilot_clk),
     .reset             (reset),
     .stream_start      (stream_start),
     .stream_subframe   (stream_subframe),
@@ -265,7 +280,8 @@ module epdcch_bd
     .est_write_address (est_write_address),
     .est_write_data0   (est_write_data0),
     .est_write_data1   (est_write_data1),
-    .est_done          (est_done)
+    .est_done          (est_done),
+    .busy              (pilot_busy)
   );
 
   // decode jobs and soft bits
@@ -285,8 +301,22 @@ module epdcch_bd
   logic [2*LANES-1:0][4:0] acc_soft;
   logic                    acc_last;
 
+  // gather and lanes
+  logic gather_busy;
+  logic gather_clock_enable;
+  logic gather_clk;
+
+  assign gather_clock_enable = reset || stream_start || stream_end || est_done || gather_busy;
+
+  clock_gate u_gather_clock_gate (
+    .clk      (clk),
+    .enable   (gather_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(gather_clk)
+  );
+
   gather u_gather (
-    .clk                (clk),
+    .clk                (gather_clk),
     .reset              (reset),
     .scan_en            (scan_en),
     .stream_start       (stream_start),
@@ -346,11 +376,26 @@ module epdcch_bd
     .job_done_status    (job_done_status),
     .acc_valid          (acc_valid),
     .acc_soft           (acc_soft),
-    .acc_last           (acc_last)
+    .acc_last           (acc_last),
+    .busy               (gather_busy)
+  );
+
+  // decoder
+  logic decoder_busy;
+  logic decoder_clock_enable;
+  logic decoder_clk;
+
+  assign decoder_clock_enable = reset || job_valid || acc_valid != '0 || decoder_busy;
+
+  clock_gate u_decoder_clock_gate (
+    .clk      (clk),
+    .enable   (decoder_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(decoder_clk)
   );
 
   decoder u_decoder (
-    .clk            (clk),
+    .clk            (decoder_clk),
     .reset          (reset),
     .scan_en        (scan_en),
     .job_valid      (job_valid),
@@ -373,7 +418,8 @@ module epdcch_bd
     .res_data       (res_data),
     .res_tag        (res_tag),
     .decode_pulse   (decode_pulse),
-    .hit_pulse      (hit_pulse)
+    .hit_pulse      (hit_pulse),
+    .busy           (decoder_busy)
   );
 
   // tone banks, tone_in write before pilot_est read before gather read

@@ -66,7 +66,9 @@ module gather (
 
   output logic [1:0]   acc_valid,
   output logic [19:0]  acc_soft,
-  output logic         acc_last
+  output logic         acc_last,
+
+  output logic         busy
 );
 
   localparam int QUEUE_BITS = 3;
@@ -201,6 +203,7 @@ module gather (
   logic [1:0]  plan_port;
   logic [3:0]  plan_last_symbol;
   logic        plan_take;
+  logic        planning;
 
   search_space u_search_space (
     .clk              (clk),
@@ -231,7 +234,8 @@ module gather (
     .plan_ereg_high   (plan_ereg_high),
     .plan_ereg_low    (plan_ereg_low),
     .plan_port        (plan_port),
-    .plan_last_symbol (plan_last_symbol)
+    .plan_last_symbol (plan_last_symbol),
+    .busy             (planning)
   );
 
   // candidate in service
@@ -835,8 +839,24 @@ module gather (
     end
   end
 
+  // scrambling sequence
+  // the sequence moves only at table_start, at a job's load and while elements issue. the load can come only while a
+  // candidate has its estimates and no job is presented, which keeps the enable on registered terms.
+  logic gold_busy;
+  logic gold_clock_enable;
+  logic gold_clk;
+
+  assign gold_clock_enable = reset || table_start || gold_busy || issue_active || (candidate_valid && cache_loaded && !job_valid);
+
+  clock_gate u_gold_clock_gate (
+    .clk      (clk),
+    .enable   (gold_clock_enable),
+    .scan_en  (scan_en),
+    .gated_clk(gold_clk)
+  );
+
   gold_seq u_gold_seq (
-    .clk             (clk),
+    .clk             (gold_clk),
     .reset           (reset),
     .cur_data_id0    (cur_data_id0),
     .cur_data_id1    (cur_data_id1),
@@ -846,7 +866,8 @@ module gather (
     .gold_load       (gold_load),
     .gold_set        (candidate_set),
     .gold_advance    (2'(issue_first) + 2'(issue_second)),
-    .gold_bits       (gold_bits)
+    .gold_bits       (gold_bits),
+    .busy            (gold_busy)
   );
 
   // lane inputs
@@ -866,7 +887,18 @@ module gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane inputs load only while a job issues, so the lanes' multipliers do not follow the queue head between
+  // jobs.
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk      (clk),
+    .enable   (issue_active || reset),
+    .scan_en  (scan_en),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     lane_tone[0] <= first_data;
     lane_tone[1] <= second_data;
     lane_est[0] <= cache_entry[head_tag.slot][44*first_port +: 44];
@@ -875,11 +907,27 @@ module gather (
     lane_scramble[1] <= gold_bits[3:2];
   end
 
+  // lanes
   logic [1:0] soft_last;
+  logic [1:0] lane_busy;
+  logic [1:0] lanes_clock_enable;
 
   for (genvar i = 0; i < 2; i++) begin : u_lane
+    logic lane_clock_enable;
+    logic lane_clk;
+
+    assign lane_clock_enable = reset || lane_valid[i] || lane_busy[i];
+    assign lanes_clock_enable[i] = lane_clock_enable;
+
+    clock_gate u_lane_clock_gate (
+      .clk      (clk),
+      .enable   (lane_clock_enable),
+      .scan_en  (scan_en),
+      .gated_clk(lane_clk)
+    );
+
     lane u_lane (
-      .clk        (clk),
+      .clk        (lane_clk),
       .reset      (reset),
       .valid      (lane_valid[i]),
       .last       (lane_last[i]),
@@ -890,10 +938,20 @@ module gather (
       .soft_valid (acc_valid[i]),
       .soft_last  (soft_last[i]),
       .soft_even  (acc_soft[10*i +: 5]),
-      .soft_odd   (acc_soft[10*i + 5 +: 5])
+      .soft_odd   (acc_soft[10*i + 5 +: 5]),
+      .busy       (lane_busy[i])
     );
   end
 
   assign acc_last = |soft_last;
+
+  // group enable
+  // Every registered valid, pulse and read output stays in the enable until it is back at zero, so that it never
+  // holds at 1 under a closed gate. The issue, queue and lanes drain after the search has returned to IDLE.
+  assign busy = table_start || (phase != IDLE) || job_valid || planning || banks_free || stall_pulse
+             || cache_loading || (cache_pipe_valid != '0) || (est_read != '0)
+             || reader_active || (gather_read != '0) || (tag_valid[0] != '0) || (tag_valid[1] != '0) || (tag_valid[2] != '0)
+             || (queue_count != '0) || issue_active || (lane_valid != '0)
+             || (lanes_clock_enable != '0) || gold_clock_enable;
 
 endmodule

@@ -9,7 +9,8 @@ module gold_seq (
   input  logic       gold_load,
   input  logic       gold_set,
   input  logic [1:0] gold_advance,
-  output logic [3:0] gold_bits
+  output logic [3:0] gold_bits,
+  output logic       busy
 );
 
   // x1 and the x2 columns after 1600 steps
@@ -27,6 +28,8 @@ module gold_seq (
   logic [30:0] base [2];
   logic [30:0] x1;
   logic [30:0] x2;
+
+  assign busy = base_busy;
 
   // per-set base states
   always_comb begin

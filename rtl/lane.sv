@@ -10,7 +10,8 @@ module lane (
   output logic        soft_valid,
   output logic        soft_last,
   output logic [4:0]  soft_even,
-  output logic [4:0]  soft_odd
+  output logic [4:0]  soft_odd,
+  output logic        busy
 );
 
   // four radix-4 Booth products of five rows each and one row for the last sign corrections
@@ -237,5 +238,6 @@ module lane (
 
   assign soft_valid = valid_pipe[3];
   assign soft_last = last_pipe[3];
+  assign busy = |valid_pipe;
 
 endmodule

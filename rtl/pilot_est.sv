@@ -21,7 +21,8 @@ module pilot_est (
   output logic [4:0]        est_write_address,
   output logic [45:0]       est_write_data0,
   output logic [45:0]       est_write_data1,
-  output logic              est_done
+  output logic              est_done,
+  output logic              busy
 );
 
   logic stream_failed;
@@ -35,6 +36,7 @@ module pilot_est (
   logic [23:0] sequence_bits;
   logic        sequence_parity;
   logic        sequence_take;
+  logic        sequence_enabled;
 
   pilot_sequence u_sequence (
     .clk            (clk),
@@ -50,7 +52,8 @@ module pilot_est (
     .sequence_valid (sequence_valid),
     .sequence_bits  (sequence_bits),
     .sequence_parity(sequence_parity),
-    .sequence_take  (sequence_take)
+    .sequence_take  (sequence_take),
+    .enabled        (sequence_enabled)
   );
 
   // pair bookkeeping
@@ -95,6 +98,9 @@ module pilot_est (
 
   assign all_done = searchable && !done_sent && done_count == cur_pair_count;
 
+  // the unit works from stream_start until est_done has been sent, or until a failed stream stops the sequence
+  assign busy = (sequence_enabled && !done_sent) || est_done;
+
   always_ff @(posedge clk) begin
     if (reset || stream_start) begin
       searchable <= 1'b0;
@@ -135,6 +141,7 @@ module pilot_est (
     endcase
   end
 
+  // the phase stops while the unit's gate is closed. only its distance to issue_phase matters.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;

@@ -12,7 +12,8 @@ module pilot_sequence (
   output logic            sequence_valid,
   output logic [23:0]     sequence_bits,
   output logic            sequence_parity,
-  input  logic            sequence_take
+  input  logic            sequence_take,
+  output logic            enabled
 );
 
   // Gold sequence of TS 36.211, clause 7.2
@@ -52,7 +53,6 @@ module pilot_sequence (
   localparam logic [6:0] SYMBOL_UNITS = 7'd110;
   localparam logic [6:0] LONG_UNITS = 7'd11;
 
-  logic            enabled;
   logic [4:0]      pair;
   logic            multiplying;
   logic            loading;

@@ -11,7 +11,8 @@ module result_out (
   input  logic        res_ready,
   output logic        res_valid,
   output logic [63:0] res_data,
-  output logic [15:0] res_tag
+  output logic [15:0] res_tag,
+  output logic        busy
 );
 
   localparam int DEPTH = 4;
@@ -89,5 +90,6 @@ module result_out (
 
   // the port must drop in the first cycle of reset
   assign res_valid = port_valid_q && !reset;
+  assign busy = port_valid_q || count_q != '0;
 
 endmodule

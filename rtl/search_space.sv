@@ -27,7 +27,8 @@ module search_space (
   output logic [31:0] plan_ereg_high,
   output logic [3:0]  plan_ereg_low,
   output logic [1:0]  plan_port,
-  output logic [3:0]  plan_last_symbol
+  output logic [3:0]  plan_last_symbol,
+  output logic        busy
 );
 
   localparam logic [18:0] MODULUS = 19'd65537;
@@ -46,9 +47,14 @@ module search_space (
 
   state_t state;
 
+  logic table_busy;
+  logic y_busy;
+
+  // waiting in READY changes nothing until take
+  assign busy = table_busy || y_busy || (state != IDLE && state != READY);
+
   // set pair lists in stream order
   logic [4:0]  table_index;
-  logic        table_busy;
   logic [3:0]  set_size [2];
   logic [3:0]  set_pair [2][8];
 
@@ -77,7 +83,6 @@ module search_space (
   end
 
   // search-space start per set
-  logic        y_busy;
   logic        y_set;
   logic [3:0]  y_iteration;
   logic [3:0]  y_bit;

@@ -1,6 +1,7 @@
 module tone_in (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         tone_valid,
   output logic         tone_ready,
   input  logic         tone_last,
@@ -65,14 +66,21 @@ module tone_in (
   logic         hold_waiting;
   logic         busy;
 
-  always_ff @(posedge clk) begin
-    if (taken || reset) begin
-      hold_last <= capture_last;
-      tone_write_data <= capture_data;
-      hold_carrier <= capture_carrier;
-      hold_subframe <= capture_subframe;
-      hold_frame <= capture_frame;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk      (clk),
+    .enable   (taken || reset),
+    .scan_en  (scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_last <= capture_last;
+    tone_write_data <= capture_data;
+    hold_carrier <= capture_carrier;
+    hold_subframe <= capture_subframe;
+    hold_frame <= capture_frame;
   end
 
   // stream state

@@ -10,7 +10,8 @@ module viterbi (
   output logic [6:0]       survivor_address,
   output logic [63:0]      survivor_data,
   output logic             done,
-  output logic [5:0]       best_state
+  output logic [5:0]       best_state,
+  output logic             busy
 );
 
   localparam logic [6:0] GENERATOR0 = 7'h5B;
@@ -211,5 +212,6 @@ module viterbi (
   end
 
   assign best_state = best_q[15:10];
+  assign busy = metric_valid_q || step || survivor_write || last_q || scan_q || candidate_valid_q || pair_valid_q || done;
 
 endmodule
