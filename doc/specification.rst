@@ -181,6 +181,193 @@ bypasses. Eight chains run on ``clk`` and one on ``pclk``, so no chain
 crosses a clock domain. The ICG cells take ``scan_en`` as their test
 enable.
 
+Power management
+----------------
+
+The block searches for about 62 us of each 1 ms subframe and waits for the
+next stream for the rest, with both clocks running. Clock gates stop every
+register that has no work, at three levels: each SRAM macro and its read
+register, each unit (a group of registers named by its instance path), and
+inside the units the small gates that hold stored state (configuration
+tables, job contexts, estimate cache, word queue, register-file entries,
+add-compare-select metrics, result slots). Every gate is an instance of
+``clock_gate``, an ``ICGx1_ASAP7_75t_L``.
+
+Unit gates
+~~~~~~~~~~
+
+A unit's gate sits in the module that instantiates the unit and is named
+``u_<group>_clock_gate``, with its enable net ``<group>_clock_enable``
+beside it. The gates of ``pilot``, ``gather``, ``decoder`` and ``control``
+hang on the free clock. The lanes and ``gold_seq`` hang on the gated clock
+of ``gather``, and ``viterbi``, ``traceback``, ``crc_check`` and
+``result_out`` on that of ``decoder``. An inner unit's enable is always
+contained in its parent's, so no gate closes over a unit that still has
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - group
+     - gate, clocking
+     - open while
+   * - ``pilot``
+     - ``u_pilot_clock_gate``, ``u_pilot``
+     - ``stream_start``, and from then until ``est_done`` has been sent or
+       a failed stream has stopped the pilot sequence
+       (``u_sequence.enabled`` and not ``done_sent``), and while
+       ``est_done`` is high
+   * - ``gather``
+     - ``u_gather_clock_gate``, ``u_gather`` with ``u_search_space``
+     - ``stream_start``, ``stream_end``, ``est_done`` or ``table_start``,
+       a search in progress (``phase`` not ``IDLE``), ``job_valid``, the
+       search space still planning, ``banks_free``, ``stall_pulse``, a
+       cache load or estimate read in flight, a tone read or its tag in
+       flight, a word in the queue, a job issuing, ``lane_valid``, and the
+       enables of the lanes and of ``gold_seq``
+   * - ``lane``
+     - ``u_gather.u_lane[i].u_lane_clock_gate``,
+       ``u_gather.u_lane[i].u_lane``
+     - ``lane_valid[i]`` or a set bit in the lane's valid pipeline
+   * - ``gold``
+     - ``u_gather.u_gold_clock_gate``, ``u_gather.u_gold_seq``
+     - ``table_start``, the base computation, a job issuing, or a
+       candidate with its estimates loaded and no job presented (the only
+       cycles in which a job's sequence is loaded)
+   * - ``decoder``
+     - ``u_decoder_clock_gate``, ``u_decoder`` with ``u_ratematch``,
+       ``u_softbit_rf`` and the survivor banks
+     - ``job_valid``, ``acc_valid``, ``job_ready`` low, the accumulate or
+       Viterbi stage full, the traceback stage not idle,
+       ``trace_start_q``, ``decode_pulse``, ``hit_pulse``, a Viterbi read
+       in flight, the rate matcher busy, and the busy terms of the four
+       groups inside
+   * - ``viterbi``
+     - ``u_decoder.u_viterbi_clock_gate``, ``u_decoder.u_viterbi``
+     - the pass start, an entry arriving (``read_valid_q[1]``), or any
+       valid of the branch-metric, step, survivor-write and end-state
+       pipelines
+   * - ``traceback``
+     - ``u_decoder.u_traceback_clock_gate``, ``u_decoder.u_traceback``
+     - ``trace_start_q``, reads left, or a read word in flight
+   * - ``crc_check``
+     - ``u_decoder.u_crc_check_clock_gate``, ``u_decoder.u_crc_check``
+     - ``trace_start_q``, a decoded bit, the compare or ``result_valid``
+   * - ``result_out``
+     - ``u_decoder.u_result_out_clock_gate``, ``u_decoder.u_result_out``
+     - a hand-over to traceback, a decode result, the done record, or a
+       record in the FIFO or at the port
+   * - ``control``
+     - ``u_config.u_control_clock_gate``, the counters, commit check and
+       current-table select of ``u_config``
+     - ``reg_request``, ``reg_response``, a commit check in progress,
+       ``stream_start``, ``stall_pulse``, ``decode_pulse`` or
+       ``hit_pulse``
+
+An enable covers three kinds of work: the group's own state machines and
+pipelines, a handshake in flight (a valid output not yet taken, such as
+``res_valid`` held by ``res_ready``, which keeps ``result_out`` and
+``decoder`` open), and every registered valid, last or pulse output that
+is not yet back at its rest value. The last kind keeps a gate open for
+the cycle after the group's last work, so that ``lane_valid``,
+``banks_free``, ``est_done`` and the like fall before it closes. Held at 1
+under a closed gate, such an output would be seen again on every edge of
+the unit that takes it. The outputs and their rest values are listed, one
+line a group, in ``tests/cases/gating/groups.txt``, and every one of them
+must be at its rest value whenever its gate is closed.
+
+The enables of the gates on the free clock are formed from registered
+signals only, through a few gates of logic. Such a gate's clock arrives
+ahead of its leaves' by the tree below it, so its enable has about 600 ps
+to settle.
+The inner gates may also use one level of handshake logic (the
+hand-over to traceback, a decode result, a decoded bit), because their
+clock arrives close to their leaves. No gate needs a multicycle or
+false-path exception.
+
+Wake-up
+~~~~~~~
+
+Each unit's enable contains the registered request that sends its first
+input: ``stream_start`` for ``pilot`` and ``gather``, ``reg_request`` and
+``stream_start`` for ``control``, ``job_valid`` for ``decoder``, ``lane_valid`` for a lane, the pass start
+and ``read_valid_q`` for ``viterbi``, ``trace_start_q`` for
+``traceback`` and ``crc_check``, and the hand-over for ``result_out``.
+The request is set one cycle before the edge on which the unit takes it,
+so the gate is open for that edge and no cycle is added to any path. The
+throughput figures are therefore those of release 1.1.
+
+The tone port registers and the control of ``tone_in`` are always
+clocked, so the first beat of a stream is taken in the cycle it is
+offered, however long the block has been idle.
+
+Always clocked
+~~~~~~~~~~~~~~
+
+In idle (a committed configuration, no stream, no decode in flight and
+the result port empty) every unit gate is closed. What stays on the free
+clock is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - ICGs
+   * - ``tone_in`` port registers and stream control
+     - 188
+     - 1 (hold register)
+   * - APB bridge, ``clk`` side, with its synchronizer
+     - 6
+     - 2
+   * - reset synchronizer of ``clk``
+     - 2
+     -
+   * - read flags of the tone and estimate banks
+     - 6
+     - 12 (macro and read gates)
+   * - configuration tables
+     -
+     - 160
+   * - unit gates on the free clock
+     -
+     - 4
+
+That is 202 flops and 179 ICG clock pins. The flops behind the
+configuration tables' own gates load only on a register write or a commit.
+
+Macro and read-register gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through ``u_macro_gate``, enabled by
+the access of that cycle, so a macro sees a clock edge only when it is
+read or written. ``ce_in`` keeps the access as well. The macro's clock pin
+is driven from the gate through a clock buffer of its own, because the
+gate alone cannot drive the pin. The read register loads through
+``u_read_gate``, opened only in the cycle after a read, and holds the last
+word read otherwise. The survivor banks' gates hang on the clock of
+``decoder``, the tone and estimate banks' gates on the free clock.
+
+Two more gates stop data registers outside any handshake. The hold
+register of ``tone_in`` (``u_tone_in.u_hold_gate``) loads only when a beat
+is taken, and the lane inputs in ``gather`` (``u_gather.u_issue_gate``)
+load only while a job issues its elements, so the lanes' multipliers do
+not follow the queue head between jobs.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+Every gate takes ``scan_en`` as its test enable, so in ``shift`` every
+flop is clocked. Every enable is ORed with the registered reset of its
+clock domain, so every gated register sees the synchronous reset for as
+long as it lasts. ``job_ready`` of ``decoder`` rises in the first cycle after
+reset, so its low state is part of the decoder's enable. The reset
+lengths of the interface chapter are unchanged.
+
+The ports, registers and records behave exactly as in release 1.1, cycle
+for cycle. Gating changes only when registers without work are clocked.
+
 Timing budgets
 --------------
 

@@ -73,3 +73,261 @@ from ``c70f377``, ``2_1_floorplan.log``)::
   [INFO IFP-0102] Core area:                        41390.287 um^2
 
 Die 253.342 x 170.236 um (43,127.9 um2), core 249.264 x 166.050 um.
+
+Release 2.0 power measures
+--------------------------
+
+Release 2.0 changes when registers and macros are clocked, and nothing
+else. Release 1.1's antenna selection mask was rolled into the RTL at
+``43204fd``, the macro and read-register gates followed at ``ba3104c``
+and the unit gates at ``ec0acab``. Release 1.1 clocks its eight macros
+and 4,102 of its ``clk`` flops in every cycle, with 468 ICGs on the free
+clock (synthesized netlist of the baseline run, ``1_2_yosys.v``). Their
+clock pins take about 21.2 mW in the macros and about 4.6 mW in the flops
+and ICGs, whatever the block does. In release 2.0 the free clock reaches
+202 flops and 179 ICGs, and no macro, while the block is idle. The
+specification's power management chapter describes the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 10 10 10
+
+   * - change
+     - commit
+     - reason
+     - saved, search (mW)
+     - saved, idle (mW)
+     - measured
+   * - macro clock gates
+     - ``ba3104c``
+     - A macro's clock pin charges 1.345 pJ on every edge whatever
+       ``ce_in`` does (2.64 mW a macro).
+     - 17.63
+     - 21.12
+     -
+   * - read-register gates
+     - ``ba3104c``
+     - The 696 read-register flops loaded in every cycle.
+     - 0.64
+     - 0.70
+     -
+   * - unit gates
+     - ``ec0acab``
+     - 2,948 flops and 316 ICG clock pins below the unit gates were
+       clocked in every cycle, in idle and whenever a unit had no work.
+     - 1.42
+     - 3.26
+     -
+   * - hold register gate
+     - ``ec0acab``
+     - The 131-flop hold register of ``tone_in`` had a load enable and
+       was clocked in every cycle.
+     - 0.12
+     - 0.13
+     -
+   * - lane input gate
+     - ``ec0acab``
+     - Toggle cut, see below. Clock pins only.
+     - 0.15
+     - 0.17
+     -
+   * - total
+     -
+     -
+     - 19.95
+     - 25.38
+     -
+
+The measured column is left empty. The sign-off figures of release 2.0
+come from the layout run. Each estimate is 1 uW a clock pin (flop or ICG)
+and 2.64 mW a macro, times the share of cycles in which the gate is
+closed, against the same registers clocked in every cycle. The clock
+buffers below each gate stop with it and are not counted, nor is the
+logic behind a held register.
+
+Unit gates and duty cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops and ICG clock pins are counted where their innermost gate drives
+them, from the RTL through Yosys (``read_slang``, ``synth -run
+begin:fine``, ``memory_map``). The duty cycle is the share of cycles with
+the gate's enable high in the workload run of the locked bench (Verilator,
+``+test=workload``). The search window runs from the first beat (cycle
+11,141) to the last done record (cycle 72,057), 60,916 cycles. The idle
+window runs from 200 cycles after the STALLS read to the end of the
+drain, 1,802 cycles. The whole run is 74,260 cycles.
+``python3 scripts/gate_activity.py`` gives both tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - ICGs below
+     - search
+     - idle
+     - whole run
+     - saved, search (mW)
+   * - ``pilot``
+     - 591
+     - 0
+     - 7.8%
+     - 0
+     - 6.5%
+     - 0.545
+   * - ``gather``
+     - 825
+     - 20
+     - 93.4%
+     - 0
+     - 76.7%
+     - 0.056
+   * - ``lane`` 0
+     - 166
+     - 0
+     - 16.7%
+     - 0
+     - 13.8%
+     - 0.138
+   * - ``lane`` 1
+     - 166
+     - 0
+     - 14.1%
+     - 0
+     - 11.7%
+     - 0.143
+   * - ``gold``
+     - 127
+     - 0
+     - 15.5%
+     - 0
+     - 12.8%
+     - 0.107
+   * - ``decoder``
+     - 315
+     - 227
+     - 94.5%
+     - 0
+     - 77.6%
+     - 0.030
+   * - ``viterbi``
+     - 365
+     - 64
+     - 84.7%
+     - 0
+     - 69.6%
+     - 0.066
+   * - ``traceback``
+     - 30
+     - 0
+     - 51.6%
+     - 0
+     - 42.4%
+     - 0.015
+   * - ``crc_check``
+     - 118
+     - 0
+     - 29.5%
+     - 0
+     - 24.3%
+     - 0.083
+   * - ``result_out``
+     - 11
+     - 5
+     - 1.0%
+     - 0
+     - 0.9%
+     - 0.016
+   * - ``control``
+     - 234
+     - 0
+     - 6.3%
+     - 0
+     - 5.9%
+     - 0.219
+   * - hold register
+     - 131
+     - 0
+     - 7.4%
+     - 0
+     - 6.1%
+     - 0.121
+   * - lane inputs
+     - 172
+     - 0
+     - 15.1%
+     - 0
+     - 12.5%
+     - 0.146
+
+``gather`` and ``decoder`` are open through nearly the whole search, so
+their own registers gain little there. Their gates pay in idle and
+between streams, and the units inside them pay in the search. The ICGs
+below ``gather`` and ``decoder`` are the small gates of the estimate
+cache, word queue, register-file entries and job contexts, which hung on
+the free clock before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - access, search
+     - read, search
+     - access, whole run
+   * - tone banks 0 to 3
+     - 8.0%, 6.5%, 7.3%, 8.1%
+     - 6.1%, 4.7%, 5.4%, 6.3%
+     - 6.6%, 5.5%, 6.1%, 6.8%
+   * - estimate banks 0 and 1
+     - 0.8%, 0.8%
+     - 0.6%, 0.6%
+     - 0.8%, 0.8%
+   * - survivor banks 0 and 1
+     - 50.4%, 50.4%
+     - 25.2%, 25.2%
+     - 41.5%, 41.5%
+
+No macro and no unit gate is open in the idle window.
+
+Toggle cuts
+~~~~~~~~~~~
+
+Two changes keep data still where nothing uses it. The lane inputs
+(``lane_tone``, ``lane_est``, ``lane_scramble``) load only while a job
+issues, because between jobs the reader runs ahead and every word written
+to the queue head would otherwise run through both lanes' eight Booth
+multipliers. The read registers of ``ba3104c`` hold the last word read,
+so the read buses into ``pilot_est`` and the queue multiplexers of
+``gather`` change only after a read. The other wide multiplexers were
+already steered by their valid (the pilot tone select, the register-file
+read trees, the accumulate routing) and needed no change.
+
+Checks
+~~~~~~
+
+On ``ec0acab`` the locked bench passes 16 of 16 items with
+``bench_candidate_cycles`` 235.2 and ``bench_search_cycles`` 60,916, as
+before (``signoff run signoff/epdcch_bd.toml --only
+lock,design,bench``), and ``scripts/four_state.py`` passes with the new
+gates. Coverage is 3 of 3 items. Mutants catch 25 of 30 over all modules,
+one short of the bar, and 19 of 20 in control logic. ``ba3104c`` gives
+the same draw and the same 25 of 30. The five survivors change nothing at
+the ports: ``armed`` in the APB bridge and bit 1 of the last symbol of a
+plan (both listed in the verification chapter since release 1.0), the
+enables of two macro gates stuck open (``sram_32x46.sv`` line 23,
+``sram_128x64.sv`` line 21), which only clock an idle macro, and bit 1 of
+``gather_read`` set in reset (``gather.sv`` line 604), one read of tone
+bank 1 whose word nothing takes. The control survivor (``viterbi.sv`` line
+210) replaces ``pair_valid_q && pair_last_q`` by ``pair_last_q``, which
+is never high alone. The proofs that would set these aside ran out of
+time.
+
+A lockstep simulation, kept in the build folder and not committed, ran
+each of the twelve bench runs and sixteen more with other seeds, stalls
+and gaps on this RTL and on that of ``ba3104c`` side by side. It found no
+difference at any port in any cycle, none in 169 control registers, every
+output of ``tests/cases/gating/groups.txt`` at rest whenever its gate was
+closed, and no inner unit open under a closed parent.
+
+No synthesis or timing run was made on the new RTL, so the enable times
+of the gates on the free clock (about 600 ps) are not yet measured.
