@@ -309,8 +309,10 @@ On ``ec0acab`` the locked bench passes 16 of 16 items with
 ``bench_candidate_cycles`` 235.2 and ``bench_search_cycles`` 60,916, as
 before (``signoff run signoff/epdcch_bd.toml --only
 lock,design,bench``), and ``scripts/four_state.py`` passes with the new
-gates. Coverage is 3 of 3 items. Mutants catch 25 of 30 over all modules,
-one short of the bar, and 19 of 20 in control logic. ``ba3104c`` gives
+gates. Coverage reaches 99.94% of lines and 99.42% of branches, as in
+release 1.1. Mutants catch 25 of 30 over all modules, one short of the
+bar, and 19 of 20 in control logic (``signoff run signoff/epdcch_bd.toml
+--only lock,design,bench,coverage,mutants``). ``ba3104c`` gives
 the same draw and the same 25 of 30. The five survivors change nothing at
 the ports: ``armed`` in the APB bridge and bit 1 of the last symbol of a
 plan (both listed in the verification chapter since release 1.0), the
@@ -319,8 +321,8 @@ enables of two macro gates stuck open (``sram_32x46.sv`` line 23,
 ``gather_read`` set in reset (``gather.sv`` line 604), one read of tone
 bank 1 whose word nothing takes. The control survivor (``viterbi.sv`` line
 210) replaces ``pair_valid_q && pair_last_q`` by ``pair_last_q``, which
-is never high alone. The proofs that would set these aside ran out of
-time.
+is never high alone. The proofs that would set these aside stop at their
+time limit, so the miss stays open.
 
 A lockstep simulation, kept in the build folder and not committed, ran
 each of the twelve bench runs and sixteen more with other seeds, stalls
