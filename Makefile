@@ -17,6 +17,7 @@ help:
 	@echo "synth floorplan place   implementation stages"
 	@echo "early        signoff's early checks on the placed database"
 	@echo "checks       own scan-shift, four-state, SLVT and utilization checks (checks_placed on the placed design)"
+	@echo "gating       own clock gating bench on the RTL (gating_netlist NETLIST=path on a netlist, gating_fails)"
 	@echo "ci           everything that continuous integration runs"
 	@echo "signoff      the whole flow and a full signoff run"
 	@echo "handoff      GDS, LEF, Liberty (slow, fast), netlist, SPEF and SDC of the final layout in build/handoff"
