@@ -55,7 +55,7 @@ early:
 # that.
 ci: model cases_check eco_route_blocked_check
 	$(MAKE) -j2 mutants place
-	$(MAKE) -j4 early checks_placed checks_fails_placed
+	$(MAKE) -j5 early checks_placed checks_fails_placed gating gating_fails
 
 # Every step runs even when one fails; SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures. The idle variant differs from the block's configuration only in its power window and goal.
@@ -63,6 +63,7 @@ SIGNOFF_ARGS ?=
 signoff: signoff_flow
 	status=0; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) gating_netlist || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_IDLE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

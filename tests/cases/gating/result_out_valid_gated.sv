@@ -11,7 +11,8 @@ module result_out (
   input  logic        res_ready,
   output logic        res_valid,
   output logic [63:0] res_data,
-  output logic [15:0] res_tag
+  output logic [15:0] res_tag,
+  output logic        busy
 );
 
   localparam int DEPTH = 4;
@@ -68,6 +69,7 @@ module result_out (
       write_pointer_q <= '0;
       read_pointer_q <= '0;
       count_q <= '0;
+      port_valid_q <= 1'b0;
       room <= 3'(DEPTH + 1);
     end else begin
       if (push) begin
@@ -77,39 +79,19 @@ module result_out (
         read_pointer_q <= read_pointer_q + 2'd1;
       end
       count_q <= count_q + 3'(push) - 3'(load);
+      if (load) begin
+        port_valid_q <= 1'b1;
+      end else if (take) begin
+        port_valid_q <= 1'b0;
+      end
       room <= room - (reserve ? {1'b0, reserve_count} : 3'd0) + 3'(take) + 3'(release_slot);
-    end
-  end
-
-  // port valid
-  // this copy clocks port_valid_q only while records move and for one cycle
-  // after a load, leaving out a record that waits for res_ready. a record held
-  // longer is taken again on every edge once res_ready rises.
-  logic loaded_q;
-  logic valid_clk;
-
-  always_ff @(posedge clk) begin
-    loaded_q <= load && !reset;
-  end
-
-  clock_gate u_valid_gate (
-    .clk      (clk),
-    .enable   (push || load || loaded_q || count_q != 0 || reset),
-    .scan_en  (scan_en),
-    .gated_clk(valid_clk)
-  );
-
-  always_ff @(posedge valid_clk) begin
-    if (reset) begin
-      port_valid_q <= 1'b0;
-    end else if (load) begin
-      port_valid_q <= 1'b1;
-    end else if (take) begin
-      port_valid_q <= 1'b0;
     end
   end
 
   // the port must drop in the first cycle of reset
   assign res_valid = port_valid_q && !reset;
+  // this copy leaves a record that waits for res_ready out of the unit's work, so its gate closes over it
+  // and the record is taken again on every edge once res_ready rises (DR23)
+  assign busy = count_q != '0;
 
 endmodule

@@ -1,6 +1,7 @@
 module tone_in (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         tone_valid,
   output logic         tone_ready,
   input  logic         tone_last,
@@ -65,14 +66,21 @@ module tone_in (
   logic         hold_waiting;
   logic         busy;
 
-  always_ff @(posedge clk) begin
-    if (taken || reset) begin
-      hold_last <= capture_last;
-      tone_write_data <= capture_data;
-      hold_carrier <= capture_carrier;
-      hold_subframe <= capture_subframe;
-      hold_frame <= capture_frame;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk      (clk),
+    .enable   (taken || reset),
+    .scan_en  (scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_last <= capture_last;
+    tone_write_data <= capture_data;
+    hold_carrier <= capture_carrier;
+    hold_subframe <= capture_subframe;
+    hold_frame <= capture_frame;
   end
 
   // stream state
@@ -91,11 +99,11 @@ module tone_in (
   assign hold_waiting_next = (taken || hold_waiting) && busy_next;
   assign starting = activate && !stream_open;
 
+  // this copy raises ready only once a beat has been offered, as a port that
+  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   // ready drops as soon as tone_last reaches the capture flops. the beat
   // taken in the cycle after it belongs to the next stream and waits in the
   // hold register.
-  // this copy raises ready only once a beat has been offered, as a port that
-  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_reg <= 1'b0;
