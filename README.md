@@ -255,8 +255,13 @@ is one flat level, so sign-off's timing is flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input, and the ECO route's pin-stop test |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input, the own clock gating bench on the RTL, and the ECO route's pin-stop test |
 | `make bench` | `signoff` design and bench checks on the RTL |
+| `make gating` | the own clock gating bench on the RTL (`gating_netlist NETLIST=...` on a netlist, `gating_fails` on planted bad inputs); `make signoff` runs it on the final netlist |
+| `make power_whole` | after `make signoff`: sign-off's power over the whole workload run (`signoff/epdcch_bd_whole.toml`), beside the two windows |
+| `python3 scripts/power_windows.py` | the search and idle windows of the workload run, in ns, for the sign-off configurations |
+| `python3 scripts/power_breakdown.py LABEL=build/signoff/NAME ...` | sign-off's power split into fixed macro power, macro clock pins, macro leakage, registers, clock network, other logic and leakage |
+| `python3 scripts/gate_activity.py` | flops below each clock gate and each gate's duty cycle in the workload run, with the estimated savings |
 | `make synth floorplan place` | implementation stages, each saving its database under `build/flow` |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make checks` | the project's own checks on the final layout (`make checks_placed` on the placed design) |
