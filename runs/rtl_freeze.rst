@@ -79,8 +79,8 @@ Release 2.0 power measures
 
 Release 2.0 changes when registers and macros are clocked, and nothing
 else. Release 1.1's antenna selection mask was rolled into the RTL at
-``43204fd``, the macro and read-register gates followed at ``ba3104c``
-and the unit gates at ``ec0acab``. Release 1.1 clocks its eight macros
+``43204fd``, the macro and read-register gates followed at ``8edb376``
+and the unit gates at ``cbae075``. Release 1.1 clocks its eight macros
 and 4,102 of its ``clk`` flops in every cycle, with 468 ICGs on the free
 clock (synthesized netlist of the baseline run, ``1_2_yosys.v``). Their
 clock pins take about 21.2 mW in the macros and about 4.6 mW in the flops
@@ -99,34 +99,34 @@ specification's power management chapter describes the gates.
      - saved, idle (mW)
      - measured
    * - macro clock gates
-     - ``ba3104c``
+     - ``8edb376``
      - A macro's clock pin charges 1.345 pJ on every edge whatever
        ``ce_in`` does (2.64 mW a macro).
      - 17.63
      - 21.12
      -
    * - read-register gates
-     - ``ba3104c``
+     - ``8edb376``
      - The 696 read-register flops loaded in every cycle.
      - 0.64
      - 0.70
      -
    * - unit gates
-     - ``ec0acab``
+     - ``cbae075``
      - 2,948 flops and 316 ICG clock pins below the unit gates were
        clocked in every cycle, in idle and whenever a unit had no work.
      - 1.42
      - 3.26
      -
    * - hold register gate
-     - ``ec0acab``
+     - ``cbae075``
      - The 131-flop hold register of ``tone_in`` had a load enable and
        was clocked in every cycle.
      - 0.12
      - 0.13
      -
    * - lane input gate
-     - ``ec0acab``
+     - ``cbae075``
      - Toggle cut, see below. Clock pins only.
      - 0.15
      - 0.17
@@ -296,7 +296,7 @@ Two changes keep data still where nothing uses it. The lane inputs
 (``lane_tone``, ``lane_est``, ``lane_scramble``) load only while a job
 issues, because between jobs the reader runs ahead and every word written
 to the queue head would otherwise run through both lanes' eight Booth
-multipliers. The read registers of ``ba3104c`` hold the last word read,
+multipliers. The read registers of ``8edb376`` hold the last word read,
 so the read buses into ``pilot_est`` and the queue multiplexers of
 ``gather`` change only after a read. The other wide multiplexers were
 already steered by their valid (the pilot tone select, the register-file
@@ -305,14 +305,14 @@ read trees, the accumulate routing) and needed no change.
 Checks
 ~~~~~~
 
-On ``ec0acab`` the locked bench passes 16 of 16 items with
+On ``cbae075`` the locked bench passes 16 of 16 items with
 ``bench_candidate_cycles`` 235.2 and ``bench_search_cycles`` 60,916, as
 before (``signoff run signoff/epdcch_bd.toml --only
 lock,design,bench``), and ``scripts/four_state.py`` passes with the new
 gates. Coverage reaches 99.94% of lines and 99.42% of branches, as in
 release 1.1. Mutants catch 25 of 30 over all modules, one short of the
 bar, and 19 of 20 in control logic (``signoff run signoff/epdcch_bd.toml
---only lock,design,bench,coverage,mutants``). ``ba3104c`` gives
+--only lock,design,bench,coverage,mutants``). ``8edb376`` gives
 the same draw and the same 25 of 30. The five survivors change nothing at
 the ports: ``armed`` in the APB bridge and bit 1 of the last symbol of a
 plan (both listed in the verification chapter since release 1.0), the
@@ -326,7 +326,7 @@ time limit, so the miss stays open.
 
 A lockstep simulation, kept in the build folder and not committed, ran
 each of the twelve bench runs and sixteen more with other seeds, stalls
-and gaps on this RTL and on that of ``ba3104c`` side by side. It found no
+and gaps on this RTL and on that of ``8edb376`` side by side. It found no
 difference at any port in any cycle, none in 169 control registers, every
 output of ``tests/cases/gating/groups.txt`` at rest whenever its gate was
 closed, and no inner unit open under a closed parent.
