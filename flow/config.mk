@@ -61,6 +61,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# spare cells, fixed before resizing and legalisation
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # clock tree
@@ -79,7 +81,7 @@ export HOLD_SLACK_MARGIN = 5
 # parasitics can leave it once extracted (a scan input at 0.3239 ns against 0.32, run clean2).
 # Port inputs get 15 ps more hold margin in the flow's constraints (constraints/func.sdc), for the step to extracted
 # parasitics (18 ps on tone_data[9] in run clean2). Repair_timing alone left 1,791 endpoints at 20 ps (RSZ-0064), so
-# delay cells finish the port inputs after the tree and after global route (flow/hold_cells.tcl).
+# delay cells finish the port and SRAM inputs after the tree and after global route (flow/hold_cells.tcl).
 export FLOW_PORT_HOLD_MARGIN = 15
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

@@ -47,14 +47,9 @@ proc hold_cell_insert {pin offset target setup_floor prefix} {
   return [list $inst $old_net]
 }
 
-# Port inputs whose hold slack is below target on this session's timing each take a delay cell. Repair_timing leaves
-# such an endpoint alone when it cannot reach its margin in one step (RSZ-0064), though the tone paths keep about
-# 100 ps of setup slack at SS.
-proc hold_cells_at_ports {target setup_floor prefix} {
-  set inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
+proc hold_cells_at_ends {path_ends target setup_floor prefix what} {
   set pins [dict create]
-  foreach path_end [find_timing_paths -path_delay min -from $inputs -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $target] {
+  foreach path_end $path_ends {
     set pin [get_property $path_end endpoint]
     if {![$pin is_top_level_port]} {
       dict set pins [get_full_name $pin] $pin
@@ -65,5 +60,31 @@ proc hold_cells_at_ports {target setup_floor prefix} {
     hold_cell_insert $pin 0 $target $setup_floor ${prefix}_$index
     incr index
   }
-  utl::info FLW 932 "$index port inputs took a delay cell"
+  utl::info FLW 932 "$index $what took a delay cell"
+}
+
+# Port inputs whose hold slack is below target on this session's timing each take a delay cell. Repair_timing leaves
+# such an endpoint alone when it cannot reach its margin in one step (RSZ-0064), though the tone paths keep about
+# 100 ps of setup slack at SS.
+proc hold_cells_at_ports {target setup_floor prefix} {
+  set inputs [get_ports {tone_* res_ready apb_* scan_in*} -filter "direction == input"]
+  hold_cells_at_ends [find_timing_paths -path_delay min -from $inputs -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target] $target $setup_floor $prefix "port inputs"
+}
+
+# SRAM inputs alike: the macro gate clocks each SRAM one gate later than its neighbours' leaves, so its inputs need
+# the most hold delay in the block (about 50 ps in the macro views) and are the ones that repair_timing leaves short.
+proc hold_cells_at_macros {target setup_floor prefix} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+          lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  hold_cells_at_ends [find_timing_paths -path_delay min -to $pins -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target] $target $setup_floor $prefix "SRAM inputs"
 }

@@ -5,54 +5,51 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ungated clk nets, from the port down through the tree's buffers
-set block [ord::get_db_block]
-set ungated {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  lappend ungated $net
-  foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} {
-      continue
-    }
-    set master [[$load getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-      continue
-    }
-    foreach output [[$load getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+# the nets below a clock net through the tree's buffers, and the register clock pins on them
+proc register_leaves {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set output [[$load getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
       }
     }
   }
-}
-
-# register clock pins on those nets
-set register_pins {}
-foreach net $ungated {
-  foreach load [$net getITerms] {
-    set master [[$load getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-      lappend register_pins $load
+  set pins {}
+  foreach net $nets {
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        lappend pins $load
+      }
     }
   }
-}
-if {![llength $register_pins]} {
-  utl::error FLW 921 "no ungated register leaf found on clk"
+  return $pins
 }
 
-# Each SRAM is clocked from the net above the leaf of its nearest register, through a clock buffer of its own beside
-# that leaf's buffer, so that it arrives with the leaf's registers. Hung on the leaf net itself, as before, its 25 fF
-# clock pin joined a BUFx8 leaf that CTS had sized for registers only, and that leaf's edge reached 63.7 ps at TT
-# against the limit of 60 (run clean2, u_est_bank[1] on clknet_leaf_427_clk_regs).
-set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_index 0
-foreach sram_pin $::sram_clock_pins {
-  lassign [pin_centre $sram_pin] x y
+# Each SRAM's gate takes its clock from the net above the leaf of the nearest register on the gate's own clock, so
+# that the macro's edge, one gate and one buffer below that net, trails the neighbouring leaves and its read register
+# by about one clock buffer's delay. The macro's 25 fF clock pin gets a BUFx12 of its own behind the ICGx1, which
+# alone would give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser
+# moves them out of its keep-out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_index 0
+foreach macro_clock $::macro_clocks {
+  lassign $macro_clock macro_pin gate source_driver
+  set source [$source_driver getNet]
+  lassign [pin_centre $macro_pin] x y
+
   set best ""
   set best_distance inf
-  foreach register_pin $register_pins {
+  foreach register_pin [register_leaves $source] {
     lassign [pin_centre $register_pin] register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
     if {$distance < $best_distance} {
@@ -60,29 +57,47 @@ foreach sram_pin $::sram_clock_pins {
       set best $register_pin
     }
   }
-  set leaf [$best getNet]
-  set leaf_driver NULL
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
+  if {$best eq ""} {
+    utl::error FLW 927 "no register leaf below [$source getName] for [$gate getName]"
   }
-  if {$leaf_driver eq "NULL" || [[$leaf_driver findITerm A] getNet] eq "NULL"} {
-    utl::error FLW 927 "leaf net [$leaf getName] has no buffer driving it"
+  set tap [$best getNet]
+  set leaf_driver [driver_of $tap]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set tap [[[$leaf_driver getInst] findITerm A] getNet]
   }
-  set parent [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$sram_index]
-  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  [$gate findITerm CLK] connect $tap
+
+  set gated [$macro_pin getNet]
+  $gated setSigType CLOCK
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_sram_$macro_index]
+  set net [odb::dbNet_create $block clknet_sram_$macro_index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  $macro_pin disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
-  $sram_pin connect $net
-  # the buffer starts beside the leaf buffer, whose input net it shares; the legaliser below finds it a site
-  $buffer setLocation {*}[[$leaf_driver getBBox] xMin] [[$leaf_driver getBBox] yMin]
+  $macro_pin connect $net
+
+  set macro_box [[$macro_pin getInst] getBBox]
+  set buffer_width [$macro_buffer_master getWidth]
+  set gate_width [[$gate getMaster] getWidth]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - $buffer_width}]
+    set gate_x [expr {$buffer_x - $gate_width}]
+  } else {
+    set buffer_x [$macro_box xMax]
+    set gate_x [expr {$buffer_x + $buffer_width}]
+  }
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
-  incr sram_index
-  utl::info FLW 928 "[[$sram_pin getInst] getName] clocked by [$buffer getName] from [$parent getName], beside the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  $gate setLocation $gate_x $y
+  $gate setPlacementStatus PLACED
+  incr macro_index
+  utl::info FLW 928 "[[$macro_pin getInst] getName] clocked by [$gate getName] and [$buffer getName] from [$tap getName], above the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
+
+# The SRAM gates and buffers are legalised before timing is read, so that hold repair at the SRAM inputs sees them
+# where they stay. Legalised only at the end, they moved after repair and left nine SRAM inputs under the hold margin.
+detailed_placement
 
 # shift steps between registers on the same clock leaf, before timing is read and repaired
 source [file join [file dirname [info script]] scan_reorder.tcl]
@@ -94,43 +109,92 @@ read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree builder sizes leaf buffers by its own slew model, which left ordinary leaves at up to 48 ps at TT and
-# 66 ps at SS once extracted (run clean2). Each buffer whose clock sinks see more than 48 ps at the slow corner on
-# these estimates steps up one size, so that the extracted slew keeps a margin under 60 ps at TT.
-set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree builder sizes its buffers by its own slew model, which left ordinary leaves at up to 48 ps at TT and
+# 66 ps at SS once extracted (run clean2). Each driver in the clock trees whose loads see more than 48 ps at the slow
+# corner on these estimates steps up one size, so that the extracted slew keeps a margin under 60 ps at TT. Clock
+# gates, the SRAM buffers included, are sized with the tree's buffers. A larger cell loads its own driver more, so
+# the step is repeated until no driver changes.
+set clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
 set clock_slew_target 48
-set leaf_worst [dict create]
-foreach sink [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-  set slew [get_property $sink slew_max]
-  if {![string is double -strict $slew]} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    if {![dict exists $leaf_worst $inst] || [dict get $leaf_worst $inst] < $slew} {
-      dict set leaf_worst $inst $slew
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set driver_worst [dict create]
+  foreach net [clock_tree_nets {clk pclk}] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta_pin $load] slew_max]
+      if {[string is double -strict $slew] && (![dict exists $driver_worst $inst] || [dict get $driver_worst $inst] < $slew)} {
+        dict set driver_worst $inst $slew
+      }
     }
   }
-}
-set upsized 0
-dict for {inst slew} $leaf_worst {
-  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-  if {$slew > $clock_slew_target && $size >= 0 && $size < [llength $clock_sizes] - 1} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
-    incr upsized
+  set upsized 0
+  dict for {inst slew} $driver_worst {
+    foreach sizes $clock_sizes {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$slew > $clock_slew_target && $size >= 0 && $size < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+        incr upsized
+      }
+    }
+  }
+  utl::info FLW 929 "pass $pass: $upsized of [dict size $driver_worst] clock drivers sized up for slew above $clock_slew_target ps at the slow corner"
+  estimate_parasitics -placement
+  if {!$upsized} {
+    break
   }
 }
-utl::info FLW 929 "$upsized of [dict size $leaf_worst] clock drivers of register and SRAM pins sized up for slew above $clock_slew_target ps at the slow corner"
-estimate_parasitics -placement
 stage_report 4_cts_built
 
 # setup and hold at both corners
 repair_timing_helper
 
-# port inputs that hold repair left short
+# port and SRAM inputs that hold repair left short
 source [file join [file dirname [info script]] hold_cells.tcl]
 hold_cells_at_ports $::env(HOLD_SLACK_MARGIN) 30 port
+hold_cells_at_macros $::env(HOLD_SLACK_MARGIN) 30 macro
 detailed_placement
 check_placement -verbose
+
+# clock, repair and delay cells join the supply nets
+global_connect
 estimate_parasitics -placement
 stage_report 4_cts
+
+# SRAM clock arrival against the registers that capture its read data
+set report [open $::env(REPORTS_DIR)/4_cts_macro_clocks.rpt w]
+puts $report [format "%-36s %-20s %-20s %10s %10s %10s %10s" macro gate buffer "late" "read late" "early" "read early"]
+foreach macro_clock $::macro_clocks {
+  lassign $macro_clock macro_pin gate
+  set macro [$macro_pin getInst]
+  set read_pins {}
+  foreach output [$macro getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      foreach load [loads_behind [$output getNet]] {
+        if {[string match *dbITerm $load] && [[[$load getInst] getMaster] isSequential]} {
+          lappend read_pins [sta_pin [[$load getInst] findITerm CLK]]
+        }
+      }
+    }
+  }
+  set read_pins [lsort -unique $read_pins]
+  set pin [sta_pin $macro_pin]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set read_late [expr {[tcl::mathop::+ {*}[lmap read $read_pins {get_property $read arrival_max_rise}]] / [llength $read_pins]}]
+  set read_early [expr {[tcl::mathop::+ {*}[lmap read $read_pins {get_property $read arrival_min_rise}]] / [llength $read_pins]}]
+  puts $report [format "%-36s %-20s %-20s %10.1f %10.1f %10.1f %10.1f" [$macro getName] [[$gate getMaster] getName] \
+    [[[[driver_of [$macro_pin getNet]] getInst] getMaster] getName] $late $read_late $early $read_early]
+}
+puts $report ""
+puts $report "clock arrival in ps: late at the slow corner, early at the fast corner; read is the mean over the read register's clock pins"
+close $report

@@ -101,3 +101,43 @@ proc synchronizer_first_stage {inst} {
   set clock [clock_source [[$inst findITerm CLK] getNet]]
   return [expr {[clock_source [[$upstream findITerm CLK] getNet]] ne $clock}]
 }
+
+# the nets of the clock trees below the clock ports, through buffers, inverters and clock gates
+proc clock_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    lappend nets $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name] && [[$load getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } elseif {[string match BUF* $name] || [string match INV* $name]} {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $nets
+}

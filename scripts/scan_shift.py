@@ -322,7 +322,9 @@ def main():
     text = netlist.read_text()
 
     lengths = read_chain_report(arguments.chains)
-    scan_flops = len(re.findall(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s", text, re.MULTILINE))
+    # spare flops (spare_<group>_SDFHx1) are tied off and belong to no chain
+    names = re.findall(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+\\?(\S+)", text, re.MULTILINE)
+    scan_flops = len([name for name in names if not name.startswith("spare_")])
     if sum(lengths.values()) != scan_flops:
         raise CheckError(f"the chains hold {sum(lengths.values())} flops, the netlist has {scan_flops} scan flops")
 
