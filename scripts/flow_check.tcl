@@ -64,6 +64,20 @@ if {[info exists ::env(CHECK_MODE)]} {
     if {$mode eq "shift"} {
       set checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
     }
+    # A clock pin tied to a constant (a spare flop's) has no clock to miss, so it is taken out of the unclocked list.
+    if {"-no_clock" in $checks} {
+      set checks [lsearch -all -inline -not -exact $checks -no_clock]
+      set unclocked {}
+      foreach finding [sta::check_timing_cmd 0 0 0 1 0 0 0] {
+        foreach name [lrange $finding 1 end] {
+          set pin [get_pins -quiet $name]
+          if {![llength $pin] || [sta::pin_sim_logic_value $pin] ni {0 1}} {
+            lappend unclocked $name
+          }
+        }
+      }
+      verdict "$mode unclocked registers" [expr {![llength $unclocked]}] "[llength $unclocked], such as [lrange $unclocked 0 2]"
+    }
     verdict "$mode constraints complete" [check_setup -verbose {*}$checks] "check_setup lists the unconstrained or unclocked items above"
   }
   exit [expr {$failures > 0}]
@@ -137,6 +151,55 @@ for {set index 1} {$index < [llength $ordered]} {incr index} {
 }
 verdict "estimate bank orientations" [expr {[lsort -unique [lmap inst $estimate {$inst getOrient}]] eq {MY}}] "pins must face east"
 verdict "survivor bank orientations" [expr {[lsort -unique [lmap inst $survivor {$inst getOrient}]] eq {R0}}] "pins must face west"
+
+# SRAM clocks: each macro clock pin behind a clock gate with a live enable, through a clock buffer of drive 12 or
+# more once the tree is built
+proc constant_net {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [expr {![llength [$net getBTerms]]}]
+    }
+    set inst [$driver getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {[llength [signal_inputs $inst]] != 1} {
+      return 0
+    }
+    set net [[lindex [signal_inputs $inst] 0] getNet]
+  }
+  return 0
+}
+
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+foreach inst $macros {
+  set problem ""
+  set net [[$inst findITerm clk] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+  set buffer NULL
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set driver [driver_of [[$buffer findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set problem "no clock gate drives its clock pin[expr {$buffer eq "NULL" ? "" : " through [$buffer getName]"}]"
+  } elseif {[constant_net [[[$driver getInst] findITerm ENA] getNet]]} {
+    set problem "the enable of [[$driver getInst] getName] is constant"
+  } elseif {$tree_built && ($buffer eq "NULL" || ![regexp {^BUFx(\d+)} [[$buffer getMaster] getName] -> drive] || $drive < 12)} {
+    set problem "no clock buffer of drive 12 or more between [[$driver getInst] getName] and the clock pin"
+  }
+  verdict "macro clock [$inst getName]" [expr {$problem eq ""}] $problem
+}
 
 # keep-outs: no row and no cell within the halo of a macro
 foreach inst $macros {
@@ -247,6 +310,8 @@ foreach inst [$block getInsts] {
   }
   if {[excluded_from_scan [$inst getName]]} {
     incr excluded
+  } elseif {[string match spare_* [$inst getName]]} {
+    continue
   } elseif {[string match SDF* [$master getName]]} {
     lappend scan_flops $inst
   } else {
@@ -329,6 +394,60 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 verdict "every scan flop on a chain" [expr {[dict size $on_chain] == [llength $scan_flops]}] \
   "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
+
+# spare cells: complete groups, fixed, dont_touch, inputs on tie cells, outputs open, off the chains
+set spare_cells {AO22x1 AOI22x1 BUFx2 INVx1 NAND2x1 NOR2x1 OAI22x1 SDFHx1 TIEHIx1 TIELOx1 XOR2x1}
+set groups [dict create]
+set standard_cells 0
+set problems {}
+set spare_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    incr standard_cells
+  }
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group cell]} {
+    continue
+  }
+  dict lappend groups $group $cell
+  set name [$inst getName]
+  if {![$inst isFixed]} {
+    lappend problems "$name is [$inst getPlacementStatus]"
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend problems "$name is not dont_touch"
+  }
+  if {[dict exists $on_chain $inst]} {
+    lappend problems "$name is on scan chain [dict get $on_chain $inst]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend problems "$pin is not tied"
+      }
+    } elseif {$net ne "NULL" && ![string match TIE* [$master getName]]} {
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        lappend problems "$pin is loaded"
+      }
+    }
+  }
+  if {![string match TIE* $cell]} {
+    incr spare_count
+  }
+}
+set incomplete [dict filter $groups script {group cells} {expr {[lsort $cells] ne $spare_cells}}]
+verdict "spare cells, [dict size $groups] groups" [expr {[dict size $groups] && ![dict size $incomplete]}] \
+  "[dict size $incomplete] groups differ from $spare_cells, such as [lrange [dict keys $incomplete] 0 2]"
+verdict "spare share [format %.2f [expr {100.0 * $spare_count / max(1, $standard_cells)}]]% of $standard_cells cells" \
+  [expr {$spare_count >= 0.008 * $standard_cells}] "fewer than 0.8% of the standard cells"
+verdict "spare cells fixed, tied, open and off the chains" [expr {![llength $problems]}] \
+  "[llength $problems] problems, such as [lrange $problems 0 2]"
 
 # placement legality and supplies
 set illegal [catch {check_placement -verbose} message]
