@@ -462,6 +462,62 @@ bank added to the workload's power. Signal routing uses M1 to M7.
 LVT is the primary threshold (flops and clock tree). RVT and SLVT are
 loaded, with SLVT at most 28% of the cells.
 
+Clock tree
+----------
+
+The tree of ``clk`` is built from the port with BUFx4, BUFx8 and BUFx12
+buffers, with clock wires estimated on M5. Clock gates are sinks of the
+tree like registers, and the registers behind each gate get a subtree of
+their own, which the tree builder balances against the ungated leaves.
+
+Every SRAM is clocked through its own clock gate (``u_macro_gate`` in its
+wrapper), enabled in the cycles that access it. An ICGx1 would drive the
+macro's 25 fF clock pin with about 210 ps of slew, so a BUFx12 sits
+between gate and pin, and both are placed beside the pin. The gate's
+clock pin is held back from the tree builder and joined to the built tree
+at the net above the leaf of the nearest register on the gate's own
+clock. The macro's edge therefore comes one gate and one buffer below
+that net, about one clock buffer's delay after the edge of its read
+register, which sits beside the macro behind its own read gate. A gate
+found in front of a macro's clock pin is treated so whatever its name,
+and any other gate is left to the tree builder.
+
+The gate moves the macro's edge later than the leaves' edge, which adds
+to the hold needed at the macro inputs (about 50 ps in the macro views)
+and to the launch of the read path (218 ps clock-to-output, registered at
+the macro). Hold at the macro inputs is repaired after the tree with the
+propagated clock, with the other hold endpoints, and an SRAM input that
+repair leaves under the flow's hold margin takes a delay cell, as a port
+input does.
+
+The clock slew limit is 60 ps at TT at every pin of the tree, gate
+outputs and the pins below them included. After the tree, every driver
+in it (buffers, clock gates and the SRAM buffers) whose loads see more
+than 48 ps at SS on placement estimates is sized up one step, and the
+step is repeated until no driver changes. The 12 ps between the two
+figures leaves room for the step from estimated to extracted parasitics.
+
+Spare cells
+-----------
+
+Spare cells for metal-only changes make up about 1% of the placed cells.
+They come in groups of nine LVT cells (NAND2x1, NOR2x1, INVx1, AOI22x1,
+OAI22x1, AO22x1, XOR2x1, BUFx2 and the scan flop SDFHx1) with a TIEHIx1
+and a TIELOx1. The kit has no 2:1 multiplexer, so AO22x1 with the
+group's INVx1 on the select stands for one. With about 87,000 cells after
+global placement this gives about 100 groups, each 5 um long in one row
+(1.3 um2).
+
+The groups are placed after global placement, on a lattice over the core
+with the core's 3:2 aspect, at the lattice points that fall on rows, and
+are fixed before the other cells are legalized. Every input is tied at
+its gate's non-controlling level (NAND2 and OAI22 high, the rest low,
+the flop's clock low), so that an ECO which connects only some inputs
+gets a working gate. Outputs are left open. The cells are named
+``spare_<group>_<cell>``, are dont_touch, belong to no scan chain and
+are never touched by timing or electrical repair. They are counted in the
+utilization and the SLVT share like any other cell.
+
 Functional ECO
 --------------
 

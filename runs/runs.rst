@@ -265,5 +265,32 @@ Runs
      - 0
      - drc, lvs, routing pass
      - 13,404 cells, 43,128 die
+   * - trial ``gates0``, tree scripts of release 1.0 on the RTL of ``8edb376`` (``macro_gates_and_spares.rst``)
+     - tree scripts of ``8edb376``, placement of the next row
+     - clock tree and repair; SRAM gates left driving nothing
+     - +2.4
+     - 0
+     - +3.8 (fast), +9.8 (slow)
+     - n/a
+     - not run
+     - 20,139 with macros, 98,959 instances
+   * - trial ``gates1``, SRAM gates kept, spare cells (same record)
+     - working tree, flow inputs of ``4d8646d`` but comments
+     - clock tree and repair
+     - -1.6
+     - -1.6
+     - +4.5 (fast), +18.3 (slow); SRAM inputs +5.2 (fast)
+     - n/a
+     - not run
+     - 20,156 with macros, 99,135 instances
+   * - trial ``gates1``, global route (same record)
+     - working tree, flow inputs of ``4d8646d`` but comments
+     - global route and repair
+     - -12.5
+     - -21.5
+     - +5.0 (fast), +16.7 (slow); SRAM inputs +5.8 (fast)
+     - 0
+     - not run
+     - 20,167 with macros, 99,244 instances
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
