@@ -39,7 +39,10 @@ with ``flow/spares.tcl`` in place, then ``make cts FLOW_CORES=4``. Run
 ``gates1`` is the tree step with the new scripts. Run ``gates0`` is the
 same step from the same placed database with the tree scripts of release
 1.0 (``cts.tcl`` and ``post_cts.tcl`` of ``8edb376``) and the new stage
-summary, in a work folder of its own. The tree step of release 1.0 is
+summary, in a work folder of its own. Both ran before the outline and
+the pins were frozen at release 1.0's (``3509feb``), so their floorplan
+took a die of 253.450 x 170.308 um from 46% utilization and the pin
+placer placed the pins freely. The tree step of release 1.0 is
 that of run ``clean4`` (``closure.rst``). Figures are the flow's own, on
 placement estimates, with the flow's constraints (15 ps more hold margin
 on port inputs). Two earlier tries of ``gates1`` stopped on errors in the
