@@ -292,5 +292,23 @@ Runs
      - 0
      - not run
      - 20,167 with macros, 99,244 instances
+   * - baseline of release 2.0, release 1.1 rolled in, no measure (``power.rst``)
+     - ``3509feb``
+     - GDS (``make gds FLOW_CORES=10``) and whole sign-off of ``epdcch_bd`` and ``epdcch_bd-idle``: SIGNOFF FAIL on goals (59.452 and 53.386 mW), clocks (61.5 ps at TT), electrical (0.3254 ns at FF) and record
+     - +15.5
+     - 0
+     - +3.1 (fast), +16 (slow)
+     - 0
+     - drc, lvs, routing pass; 0 router markers
+     - 13,405 cells, 43,128 die
+   * - trial ``trial20``, all measures, SRAM gates kept, spare cells (``power.rst``)
+     - ``8283fbf``
+     - clock tree and global route (``make gds FLOW_CORES=8`` running on)
+     - -65.0 (GRT), -429.1 (tree, before repair)
+     - -528.7
+     - -24.0 (fast), -28.2 (slow)
+     - 0
+     - not run
+     - n/a
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

@@ -1,0 +1,147 @@
+Power of release 2.0
+====================
+
+Power is sign-off's ``power_mw``: the final netlist with its extracted
+parasitics at TT, with the activity of every pin from the workload run of
+the locked testbench, plus the locked macro power (3.0 mW a tone bank,
+1.5 mW a survivor bank, 0.8 mW an estimate bank, 16.6 mW in all) added to
+every macro whatever it does. Two windows of the same run are measured.
+The search window runs from the first beat to the last done record
+(11,341.029 to 73,353.517 ns, ``signoff/epdcch_bd.toml``), and the idle
+window from 200 cycles after the STALLS read that follows the last done
+record to the end of the drain (73,761.667 to 75,596.171 ns,
+``signoff/epdcch_bd_idle.toml``). ``scripts/power_windows.py`` reads both
+from the workload run, which gives the same times on the rolled-in RTL
+with and without the measures. ``scripts/power_breakdown.py`` splits a
+run's figure into the parts below from its ``power/instances.tsv``; the
+parts sum to ``power_mw`` to 0.01 mW, and the script fails otherwise.
+
+Baseline
+--------
+
+The baseline is release 1.1's change rolled into the RTL with no power
+measure (``3509feb``: the roll-in, the two windows, and the outline and
+pins frozen at release 1.0's). It was built once from a clone with an
+empty build folder, ``make gds FLOW_CORES=10`` (22:50 to 00:56, detailed
+route 1 h 40 min), and signed off with both configurations side by side
+at ``-j 4`` (47 min). Both runs end SIGNOFF FAIL on the same four checks,
+none of which is about power:
+
+- ``goals``: ``power_mw`` 59.452 mW against 43.0 in the search window,
+  53.386 against 22.6 in idle, as expected before any measure.
+- ``clocks``: clock slew 61.471 ps against 60 at TT, at
+  ``u_decoder/u_result_out/g_slot[1].slot_q[58]`` (4 of 12,872 pins).
+- ``electrical``: slew 0.3254 ns against 0.32 at FF on 12 pins of one
+  net in ``u_gather`` (``net6645``, a BUFx10 driving 80 loads), which the
+  flow repairs at SS only.
+- ``record``: the figures differ from release 1.0's rows in
+  ``runs/signoff.csv``, and the idle variant has no row yet.
+
+Timing passed in every mode and corner: setup +15.5 ps (func, SS), hold
++3.1 ps (FF), port skew 47.1 ps against 50.9, mean clock arrival 428 ps at
+SS; 656,445 um of wire and 0 router markers; bench, gatesim, equiv, lvs,
+drc, coverage (99.94/99.42%) and mutants (28 of 30, 19 of 20) pass.
+
+.. list-table:: Baseline breakdown, mW
+   :header-rows: 1
+
+   * - part
+     - release 1.1, whole run (``clean5``)
+     - baseline, search window
+     - baseline, idle window
+   * - fixed macro power (locked limits)
+     - 16.60
+     - 16.60
+     - 16.60
+   * - macro clock pins and inputs
+     - 21.16
+     - 21.16
+     - 21.14
+   * - macro leakage
+     - 1.03
+     - 1.03
+     - 1.03
+   * - registers (internal and output switching)
+     - 6.19
+     - 6.47
+     - 5.44
+   * - clock network (buffers, inverters, gates)
+     - 8.64
+     - 8.85
+     - 7.48
+   * - other logic
+     - 4.21
+     - 5.05
+     - 1.32
+   * - standard-cell leakage
+     - 0.29
+     - 0.29
+     - 0.37
+   * - sign-off ``power_mw``
+     - 58.12
+     - 59.45
+     - 53.39
+   * - window
+     - 75,596 ns
+     - 62,012 ns
+     - 1,835 ns
+
+In idle the baseline draws 90% of its search power: the macros' clock
+pins (21.14 mW), the registers' clock pins and the clock tree (12.9 mW)
+run at full rate whatever the block does, and only the data logic falls
+(5.05 to 1.32 mW). The search window is 1.3 mW above the whole run,
+because the run's first 11 us (APB configuration) and last 2 us are
+quieter than the search.
+
+Energy per subframe, with the search taking ``search_cycles`` (60,916
+cycles, 61.967 us) and the block idle for the rest of 1 ms: 59.452 mW x
+61.967 us + 53.386 mW x 938.033 us = 53.76 uJ, or 37.16 uJ without the
+fixed macro power. Idle is 93% of it.
+
+Measures and estimates
+----------------------
+
+The measures, their reasons and their estimated savings (19.95 mW in the
+search window and 25.38 mW in idle, from flop counts and enable duty
+cycles) are in ``rtl_freeze.rst`` (Release 2.0 power measures). The
+macro clock gates are most of it: the breakdown shows 21.16 mW in the
+macro clock pins, and the workload accesses a tone bank in about 7% of
+the cycles, an estimate bank in 3% and a survivor bank in 68%. Taken from
+the baseline, the estimate gives about 39.5 mW for the search (target
+43.0) and about 28.0 mW for idle (target 22.6). The idle estimate counts
+clock pins only; the clock tree below each closed gate (7.48 mW of
+clock network in idle, mostly below the unit gates) stops too, which the
+estimate leaves out and which the idle target needs.
+
+Trial of the measures
+---------------------
+
+Trial ``trial20`` took ``8283fbf`` (all RTL measures, the tree scripts
+that keep each macro gate, spare cells) from a clone with an empty build
+folder through ``make gds FLOW_CORES=8``. The tree step showed that the
+unit gates break the clock tree's balance:
+
+- The tree builder takes every ICG clock pin as a macro sink, builds a
+  tree of its own below each gate and does not balance the gated leaves
+  against the free ones. The unit gates' clock pins arrive at about
+  224 ps at SS and the registers behind them at about 830 ps, so a unit
+  gate's enable, launched from those registers, has 637 ps less than a
+  cycle (``u_decoder_clock_gate``). Setup before repair was -429.1 ps.
+- Hold failed where data crosses between gated and free leaves
+  (-148.4 ps at FF before repair), the port registers sat 97.5 ps from
+  the mean arrival (limit 50.9), and an ICGx1 unit gate drove its
+  subtree's root net at 133.4 ps of slew.
+- Repair left setup at -61.5 ps and hold at -25.8 ps (FF), with hold
+  buffers on the tone inputs (about 350 ps of delay cells, so the tone
+  input paths miss setup by up to 135.6 ps on placement estimates).
+
+A tree step with ``-balance_levels`` from the same placement gave the
+same setup before repair (-429.1 ps) and was stopped. The gated design
+therefore does not close with the unit gates at the root of their
+subtrees. Two changes follow from the paths: the unit gates' enables
+must be formed a cycle earlier (a registered enable, which the locked
+bench and the gating bench then check), and each unit gate must sit
+where its clock arrives with its leaves' (a gate cloned to each leaf
+cluster of its group, or the gate's clock pin hung from the net above
+the group's leaves, as the macro gates are), so that gated and free
+leaves balance. Neither is done yet.
