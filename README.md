@@ -143,23 +143,72 @@ corner reports with insertion delay and skew. They replace those of 1.0
 
 ## What is closed and what is open
 
-Release 2.0, closed so far: the roll-in of release 1.1 (the locked
-testbench and its cases pass on the rolled-in RTL, 16 of 16 items,
-`candidate_cycles` 235.2, `search_cycles` 60,916; `signoff lock` passes;
-`tb/pending` is the locked list and `signoff/pending` is gone), the two
-power windows read from the workload run (`scripts/power_windows.py`,
-search 11,341.029 to 73,353.517 ns, idle 73,761.667 to 75,596.171 ns),
-and the first two measures in the SRAM wrappers (each macro clocked
-through a gate enabled by its access, each read register loaded only in
-the cycle after a read).
+Release 2.0, done so far (figures from the runs named, records in
+`runs/power.rst`, `runs/rtl_freeze.rst` and
+`runs/macro_gates_and_spares.rst`):
 
-Release 2.0, open: the baseline run of the rolled-in design without
-measures and its power breakdown, the group clock gates for idle, the
-tree scripts that keep each macro gate in the clock path (until they do,
-the flow cuts the macro gate out), spare cells, the own gating bench,
-the power management chapter of the specification, DR20 to DR24 in the
-review table, and the clean-checkout `make signoff` of 2.0 with its
-release run and hand-off.
+- Roll-in of release 1.1: the locked testbench and its cases pass on the
+  RTL unchanged, 16 of 16 items, `candidate_cycles` 235.2 and
+  `search_cycles` 60,916 (as in 1.1) with every measure in; `signoff
+  lock` passes; `tb/pending` is the open-items list and `signoff/pending`
+  is gone. The outline and the pins are frozen at release 1.0's (the
+  floorplan takes its die and core boxes, and every pin is placed from
+  `flow/pins.txt`), because the rolled-in RTL gave a wider die and the
+  pin placer moved 251 of 320 pins.
+- Power windows (`scripts/power_windows.py`) and the idle variant
+  (`signoff/epdcch_bd_idle.toml`), both run by `make signoff`; the
+  breakdown script (`scripts/power_breakdown.py`).
+- Baseline of the rolled-in design with no measure (`3509feb`, one build
+  and both sign-off runs): 59.452 mW in the search window and 53.386 mW in
+  idle, 53.76 uJ a subframe (37.16 uJ without the fixed macro power), with
+  the breakdown in `runs/power.rst` (DR20, DR24).
+- RTL measures: each macro clocked through a gate enabled by its access,
+  each read register loaded only after a read, eleven unit gates named by
+  instance path with enables that cover children, handshakes and pulse
+  outputs (DR21 to DR23), a gate on `tone_in`'s hold register and on the
+  lane inputs. Estimated savings 19.95 mW in the search and 25.38 mW in
+  idle (clock pins only), so about 39.5 and 28.0 mW from the baseline.
+  The specification has a power management chapter; the review table has
+  DR20 to DR24.
+- The own gating bench (`make gating`, in CI; `gating_netlist` on the
+  final netlist in `make signoff`): a stream after 6,000 idle cycles taken
+  from its first beat and decoded exactly, every listed valid, last or
+  pulse output at rest while its gate is closed (11 groups, all closing),
+  and the last done record held 1,000 cycles by `res_ready` and taken
+  once. `make gating_fails` fails it on three planted faults. The
+  four-state check passes on the new RTL.
+- Flow: the tree scripts keep each macro gate in the clock path and drive
+  the macro pin through its own BUFx12 beside it; clock-driver sizing
+  covers gate outputs; macro inputs get hold delay cells where repair
+  stops short; 102 spare groups (918 LVT cells and 204 tie cells, 1.05%)
+  placed after global placement and fixed; the flow check covers both.
+
+Release 2.0, open:
+
+- The unit gates break the clock tree's balance (run `trial20` of
+  `8283fbf`): the tree builder takes every ICG clock pin as a macro sink
+  and does not balance gated leaves against free ones, so a unit gate's
+  clock pin arrives about 637 ps before its leaves at SS. Setup was
+  -429.1 ps before repair and -65.0 ps at global route, hold -24.0 ps at
+  FF, port skew 97.5 ps against 50.9, and one unit gate (ICGx1) drove its
+  subtree at 133.4 ps of slew. The unit gates' enables must be formed a
+  cycle earlier and the gates placed so that gated and free leaves
+  balance (`runs/power.rst`, Trial of the measures). Until then release
+  2.0 cannot close timing, and no sign-off power figure of the measures
+  exists.
+- Mutants: 25 of 30 over all modules against a bar of 26
+  (`tb/pending`). Two survivors clock an idle SRAM through its macro
+  gate and one makes an unused read in reset; sign-off sets such mutants
+  aside as a RAM's pins while idle, but its analysis does not finish on
+  this design. None changes a port.
+- The baseline also missed clock slew at TT (61.5 ps on a result slot,
+  limit 60) and data slew at FF (0.3254 ns on one 80-load net in
+  `u_gather`, which the flow repairs at SS only); both need a flow change
+  before 2.0's run.
+- Not started: the clean-checkout `make signoff` of 2.0, its release run
+  and hand-off, the 2.0 figures in `doc/integration.rst`, and `record`
+  rows of both configurations. The flow check's fail demonstrations are
+  not in CI.
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the RTL at full size, frozen, the self-checking testbench, mutants and
