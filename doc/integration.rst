@@ -25,6 +25,25 @@ worst clock pin at 57.4 ps, and 67 um more wire. Views rebuilt from a
 checkout therefore match this chapter's figures to that degree, not
 exactly.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps the function, ports, register map and records of
+release 1.1 and cuts the block's power with clock gating (specification,
+Power management). It is not signed off yet, so the views of release 1.1
+stay the ones to integrate. The outline and every pin are those of
+release 1.0: the floorplan takes release 1.0's die and core boxes, and
+the flow places each pin where release 1.0's final layout has it
+(``flow/pins.txt``), so the abstract does not change.
+
+For the chip's power plan, the baseline of release 2.0 (release 1.1 rolled
+into the RTL, no measure yet) measures 59.45 mW at TT over the search and
+53.39 mW in idle, including 16.6 mW of fixed macro power that sign-off adds
+whatever the macros do (``runs/power.rst``). The targets of release 2.0
+are at most 43.0 mW over the search and at most 22.6 mW in idle. The
+static drop figures of release 1.1 stay valid until then, since release
+2.0 draws less.
+
 Release 1.1
 -----------
 
