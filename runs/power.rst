@@ -145,3 +145,11 @@ where its clock arrives with its leaves' (a gate cloned to each leaf
 cluster of its group, or the gate's clock pin hung from the net above
 the group's leaves, as the macro gates are), so that gated and free
 leaves balance. Neither is done yet.
+
+The nesting adds to the spread. The baseline's deepest leaves were at
+517 ps at SS behind one level of gates (``u_traceback_gate`` at 243 ps),
+while in the trial the registers behind a unit gate and a gate of their
+own inside it (for example the add-compare-select gates inside
+``viterbi`` inside ``decoder``) sit at about 830 ps. A gate whose enable
+is the AND of its unit's enable and its own, with one ICG level under
+the free tree, would keep the tree as shallow as the baseline's.
