@@ -118,8 +118,9 @@ Trial of the measures
 
 Trial ``trial20`` took ``8283fbf`` (all RTL measures, the tree scripts
 that keep each macro gate, spare cells) from a clone with an empty build
-folder through ``make gds FLOW_CORES=8``. The tree step showed that the
-unit gates break the clock tree's balance:
+folder towards ``make gds FLOW_CORES=8``. It was stopped in the first pass of
+the detailed route, so it gives no sign-off power figure. The tree step
+showed that the unit gates break the clock tree's balance:
 
 - The tree builder takes every ICG clock pin as a macro sink, builds a
   tree of its own below each gate and does not balance the gated leaves

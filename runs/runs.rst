@@ -303,7 +303,7 @@ Runs
      - 13,405 cells, 43,128 die
    * - trial ``trial20``, all measures, SRAM gates kept, spare cells (``power.rst``)
      - ``8283fbf``
-     - clock tree and global route (``make gds FLOW_CORES=8`` running on)
+     - clock tree and global route; stopped in the first detailed-route pass (60%, 11,073 markers), since it could not end within the session and its timing could not close
      - -65.0 (GRT), -429.1 (tree, before repair)
      - -528.7
      - -24.0 (fast), -28.2 (slow)
