@@ -13,6 +13,7 @@ module apb_bridge (
   input  logic        clk,
   input  logic        reset,
   output logic        reg_request,
+  output logic        reg_request_next,
   output logic        reg_write,
   output logic [11:2] reg_address,
   output logic [31:0] reg_write_data,
@@ -185,6 +186,7 @@ module apb_bridge (
   logic accept;
 
   assign accept = request_seen && armed && !active;
+  assign reg_request_next = accept;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -6,6 +6,7 @@ module config_regs
   input  logic          scan_en,
 
   input  logic          reg_request,
+  input  logic          reg_request_next,
   input  logic          reg_write,
   input  logic [11:2]   reg_address,
   input  logic [31:0]   reg_write_data,
@@ -14,10 +15,14 @@ module config_regs
   output logic          reg_error,
 
   input  logic          stream_start,
+  input  logic          stream_start_next,
   input  logic [2:0]    stream_carrier,
   input  logic          stall_pulse,
+  input  logic          stall_pulse_next,
   input  logic          decode_pulse,
+  input  logic          decode_pulse_next,
   input  logic          hit_pulse,
+  input  logic          hit_pulse_next,
   input  logic          search_busy,
 
   output logic          cur_valid,
@@ -185,14 +190,24 @@ module config_regs
   logic checking;
   logic evaluate;
   logic control_clock_enable;
+  logic control_clock_enable_next;
+  logic control_clock_enable_q;
   logic control_clk;
 
   assign control_clock_enable = reset || reg_request || reg_response || checking || evaluate || stream_start
                              || stall_pulse || decode_pulse || hit_pulse;
 
+  // a response, check or evaluate step in the next cycle can only follow a request, check or evaluate step in this one
+  assign control_clock_enable_next = reset || reg_request || checking || evaluate || reg_request_next || stream_start_next
+                                  || stall_pulse_next || decode_pulse_next || hit_pulse_next;
+
+  always_ff @(posedge clk) begin
+    control_clock_enable_q <= control_clock_enable_next;
+  end
+
   clock_gate u_control_clock_gate (
     .clk      (clk),
-    .enable   (control_clock_enable),
+    .enable   (control_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(control_clk)
   );

@@ -9,12 +9,14 @@ module crc_check (
   input  logic        bit_valid,
   input  logic        bit_value,
   output logic        result_valid,
+  output logic        result_valid_next,
   output logic        hit,
   output logic [1:0]  rnti_index,
   output logic        masked,
   output logic        both,
   output logic [55:0] payload,
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next
 );
 
   // The bits arrive last first, so each payload bit adds its own remainder
@@ -27,6 +29,7 @@ module crc_check (
   logic [15:0] remainder_q;
   logic [15:0] parity_q;
   logic        compare_q;
+  logic        compare_next;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -63,17 +66,21 @@ module crc_check (
     end
   end
 
+  assign compare_next = bit_valid && index_q == 7'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_q <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      compare_q <= bit_valid && index_q == 7'd0;
+      compare_q <= compare_next;
       result_valid <= compare_q;
     end
   end
 
   assign busy = compare_q || result_valid;
+  assign result_valid_next = compare_q;
+  assign busy_next = compare_next || compare_q;
 
   always_ff @(posedge clk) begin
     if (compare_q) begin

@@ -26,7 +26,9 @@ module decoder
   output logic [63:0]              res_data,
   output logic [15:0]              res_tag,
   output logic                     decode_pulse,
+  output logic                     decode_pulse_next,
   output logic                     hit_pulse,
+  output logic                     hit_pulse_next,
   output logic                     busy
 );
 
@@ -140,18 +142,33 @@ module decoder
     accumulate_done_only_q <= job_done_only;
   end
 
+  logic accumulate_full_next;
+  logic accumulate_complete_next;
+  logic accumulate_done_only_next;
+
+  always_comb begin
+    accumulate_full_next = accumulate_full_q;
+    accumulate_complete_next = accumulate_complete_q;
+    if (job_take) begin
+      accumulate_full_next = 1'b1;
+      accumulate_complete_next = job_done_only;
+    end else if (pass_start) begin
+      accumulate_full_next = 1'b0;
+      accumulate_complete_next = 1'b0;
+    end else if (acc_valid[0] && acc_last) begin
+      accumulate_complete_next = 1'b1;
+    end
+  end
+
+  assign accumulate_done_only_next = job_take ? job_done_only : accumulate_done_only_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       accumulate_full_q <= 1'b0;
       accumulate_complete_q <= 1'b0;
-    end else if (job_take) begin
-      accumulate_full_q <= 1'b1;
-      accumulate_complete_q <= job_done_only;
-    end else if (pass_start) begin
-      accumulate_full_q <= 1'b0;
-      accumulate_complete_q <= 1'b0;
-    end else if (acc_valid[0] && acc_last) begin
-      accumulate_complete_q <= 1'b1;
+    end else begin
+      accumulate_full_q <= accumulate_full_next;
+      accumulate_complete_q <= accumulate_complete_next;
     end
   end
 
@@ -187,14 +204,23 @@ module decoder
   logic viterbi_start;
   logic viterbi_busy;
   logic viterbi_clock_enable;
+  logic viterbi_clock_enable_q;
   logic viterbi_clk;
+  logic viterbi_full_next;
+  logic viterbi_finished_next;
+  logic pass_start_next;
 
   assign viterbi_start = pass_start && !accumulate_done_only_q;
   assign viterbi_clock_enable = reset || viterbi_start || read_valid_q[1] || viterbi_busy;
+  assign pass_start_next = accumulate_full_next && accumulate_complete_next && !viterbi_full_next;
+
+  always_ff @(posedge clk) begin
+    viterbi_clock_enable_q <= viterbi_clock_enable || (pass_start_next && !accumulate_done_only_next) || read_valid_q[0];
+  end
 
   clock_gate u_viterbi_clock_gate (
     .clk      (clk),
-    .enable   (viterbi_clock_enable),
+    .enable   (viterbi_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(viterbi_clk)
   );
@@ -239,22 +265,31 @@ module decoder
     end
   end
 
+  always_comb begin
+    viterbi_full_next = viterbi_full_q;
+    viterbi_finished_next = viterbi_finished_q;
+    if (pass_start) begin
+      viterbi_full_next = 1'b1;
+      viterbi_finished_next = accumulate_done_only_q;
+    end else if (handoff) begin
+      viterbi_full_next = 1'b0;
+      viterbi_finished_next = 1'b0;
+    end else if (viterbi_done) begin
+      viterbi_finished_next = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       viterbi_full_q <= 1'b0;
       viterbi_finished_q <= 1'b0;
       next_bank_q <= 1'b0;
-    end else if (pass_start) begin
-      viterbi_full_q <= 1'b1;
-      viterbi_finished_q <= accumulate_done_only_q;
-      if (!accumulate_done_only_q) begin
+    end else begin
+      viterbi_full_q <= viterbi_full_next;
+      viterbi_finished_q <= viterbi_finished_next;
+      if (pass_start && !accumulate_done_only_q) begin
         next_bank_q <= !next_bank_q;
       end
-    end else if (handoff) begin
-      viterbi_full_q <= 1'b0;
-      viterbi_finished_q <= 1'b0;
-    end else if (viterbi_done) begin
-      viterbi_finished_q <= 1'b1;
     end
   end
 
@@ -266,8 +301,12 @@ module decoder
   } trace_state_t;
 
   trace_state_t trace_state_q;
+  trace_state_t trace_state_next;
   logic         traceback_bank_q;
   logic         trace_start_q;
+  logic         trace_start_next;
+  logic         trace_bit_valid_next;
+  logic         result_valid_next;
   logic         trace_read;
   logic [6:0]   trace_address;
   logic [63:0]  trace_data;
@@ -283,62 +322,78 @@ module decoder
   assign traceback_idle = trace_state_q == TRACE_IDLE;
 
   logic traceback_busy;
+  logic traceback_busy_next;
   logic traceback_clock_enable;
+  logic traceback_clock_enable_q;
   logic traceback_clk;
 
   assign traceback_clock_enable = reset || trace_start_q || traceback_busy;
 
+  always_ff @(posedge clk) begin
+    traceback_clock_enable_q <= reset || trace_start_next || traceback_busy_next;
+  end
+
   clock_gate u_traceback_clock_gate (
     .clk      (clk),
-    .enable   (traceback_clock_enable),
+    .enable   (traceback_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(traceback_clk)
   );
 
   traceback u_traceback (
-    .clk         (traceback_clk),
-    .reset       (reset),
-    .start       (trace_start_q),
-    .k           (traceback_context_q.k),
-    .best_state  (viterbi_best_q),
-    .read_enable (trace_read),
-    .read_address(trace_address),
-    .read_data   (trace_data),
-    .bit_valid   (trace_bit_valid),
-    .bit_value   (trace_bit),
-    .busy        (traceback_busy)
+    .clk           (traceback_clk),
+    .reset         (reset),
+    .start         (trace_start_q),
+    .k             (traceback_context_q.k),
+    .best_state    (viterbi_best_q),
+    .read_enable   (trace_read),
+    .read_address  (trace_address),
+    .read_data     (trace_data),
+    .bit_valid     (trace_bit_valid),
+    .bit_valid_next(trace_bit_valid_next),
+    .bit_value     (trace_bit),
+    .busy          (traceback_busy),
+    .busy_next     (traceback_busy_next)
   );
 
   logic crc_check_busy;
+  logic crc_check_busy_next;
   logic crc_check_clock_enable;
+  logic crc_check_clock_enable_q;
   logic crc_check_clk;
 
   assign crc_check_clock_enable = reset || trace_start_q || trace_bit_valid || crc_check_busy;
 
+  always_ff @(posedge clk) begin
+    crc_check_clock_enable_q <= reset || trace_start_next || trace_bit_valid_next || crc_check_busy_next;
+  end
+
   clock_gate u_crc_check_clock_gate (
     .clk      (clk),
-    .enable   (crc_check_clock_enable),
+    .enable   (crc_check_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(crc_check_clk)
   );
 
   crc_check u_crc_check (
-    .clk         (crc_check_clk),
-    .reset       (reset),
-    .start       (trace_start_q),
-    .k           (traceback_context_q.k),
-    .rnti_enable (traceback_context_q.rnti_enable),
-    .rnti        (traceback_context_q.rnti),
-    .mask_enable (traceback_context_q.ant_sel && traceback_context_q.size_index == 2'd0),
-    .bit_valid   (trace_bit_valid),
-    .bit_value   (trace_bit),
-    .result_valid(result_valid),
-    .hit         (hit),
-    .rnti_index  (rnti_index),
-    .masked      (masked),
-    .both        (both),
-    .payload     (payload),
-    .busy        (crc_check_busy)
+    .clk              (crc_check_clk),
+    .reset            (reset),
+    .start            (trace_start_q),
+    .k                (traceback_context_q.k),
+    .rnti_enable      (traceback_context_q.rnti_enable),
+    .rnti             (traceback_context_q.rnti),
+    .mask_enable      (traceback_context_q.ant_sel && traceback_context_q.size_index == 2'd0),
+    .bit_valid        (trace_bit_valid),
+    .bit_value        (trace_bit),
+    .result_valid     (result_valid),
+    .result_valid_next(result_valid_next),
+    .hit              (hit),
+    .rnti_index       (rnti_index),
+    .masked           (masked),
+    .both             (both),
+    .payload          (payload),
+    .busy             (crc_check_busy),
+    .busy_next        (crc_check_busy_next)
   );
 
   clock_gate u_traceback_context_gate (
@@ -353,31 +408,38 @@ module decoder
     traceback_bank_q <= viterbi_bank_q;
   end
 
+  assign trace_start_next = handoff && !viterbi_done_only_q;
+
+  always_comb begin
+    trace_state_next = trace_state_q;
+    case (trace_state_q)
+      TRACE_IDLE: begin
+        if (handoff && viterbi_done_only_q) begin
+          trace_state_next = TRACE_DONE;
+        end else if (handoff) begin
+          trace_state_next = TRACE_DECODE;
+        end
+      end
+      TRACE_DECODE: begin
+        if (result_valid && traceback_context_q.final_job) begin
+          trace_state_next = TRACE_DONE;
+        end else if (result_valid) begin
+          trace_state_next = TRACE_IDLE;
+        end
+      end
+      default: begin
+        trace_state_next = TRACE_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       trace_start_q <= 1'b0;
       trace_state_q <= TRACE_IDLE;
     end else begin
-      trace_start_q <= handoff && !viterbi_done_only_q;
-      case (trace_state_q)
-        TRACE_IDLE: begin
-          if (handoff && viterbi_done_only_q) begin
-            trace_state_q <= TRACE_DONE;
-          end else if (handoff) begin
-            trace_state_q <= TRACE_DECODE;
-          end
-        end
-        TRACE_DECODE: begin
-          if (result_valid && traceback_context_q.final_job) begin
-            trace_state_q <= TRACE_DONE;
-          end else if (result_valid) begin
-            trace_state_q <= TRACE_IDLE;
-          end
-        end
-        default: begin
-          trace_state_q <= TRACE_IDLE;
-        end
-      endcase
+      trace_start_q <= trace_start_next;
+      trace_state_q <= trace_state_next;
     end
   end
 
@@ -414,6 +476,8 @@ module decoder
   logic [5:0]  stream_hits_q;
 
   assign decode_result = trace_state_q == TRACE_DECODE && result_valid;
+  assign decode_pulse_next = decode_result;
+  assign hit_pulse_next = decode_result && hit;
   assign push = (decode_result && hit) || trace_state_q == TRACE_DONE;
 
   always_comb begin
@@ -442,21 +506,34 @@ module decoder
           stream_hits_q <= stream_hits_q + 6'd1;
         end
       end
-      decode_pulse <= decode_result;
-      hit_pulse <= decode_result && hit;
+      decode_pulse <= decode_pulse_next;
+      hit_pulse <= hit_pulse_next;
     end
   end
 
   logic result_out_busy;
   logic result_out_clock_enable;
+  logic result_out_clock_enable_next;
+  logic result_out_clock_enable_q;
   logic result_out_clk;
 
   // a record held by res_ready keeps the gate open, so port_valid_q falls on the edge that takes it
   assign result_out_clock_enable = reset || handoff || decode_result || trace_state_q == TRACE_DONE || result_out_busy;
 
+  // the next handoff is taken without its room test. room is short only while records wait at the port, and the
+  // gate is open then anyway.
+  assign result_out_clock_enable_next = result_out_clock_enable
+                                     || (viterbi_full_next && viterbi_finished_next && trace_state_next == TRACE_IDLE)
+                                     || (trace_state_next == TRACE_DECODE && result_valid_next)
+                                     || trace_state_next == TRACE_DONE;
+
+  always_ff @(posedge clk) begin
+    result_out_clock_enable_q <= result_out_clock_enable_next;
+  end
+
   clock_gate u_result_out_clock_gate (
     .clk      (clk),
-    .enable   (result_out_clock_enable),
+    .enable   (result_out_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(result_out_clk)
   );
@@ -479,10 +556,9 @@ module decoder
   );
 
   // group enable
-  // Only registered terms, for the enable time of a gate at the root. Each inner group's enable is covered: the
-  // Viterbi start comes with accumulate_full_q, handoff with viterbi_full_q, decode_result with trace_state_q, and
-  // trace_bit_valid with the traceback's busy. job_ready rises in the first cycle after reset and after each pass,
-  // so its low state counts as work.
+  // Each inner group's enable is covered: the Viterbi start comes with accumulate_full_q, handoff with
+  // viterbi_full_q, decode_result with trace_state_q, and trace_bit_valid with the traceback's busy. job_ready
+  // rises in the first cycle after reset and after each pass, so its low state counts as work.
   assign busy = !job_ready || accumulate_full_q || viterbi_full_q || trace_state_q != TRACE_IDLE || trace_start_q
              || decode_pulse || hit_pulse || read_valid_q != '0 || matcher_busy
              || viterbi_busy || traceback_busy || crc_check_busy || result_out_busy;

@@ -61,6 +61,7 @@ module epdcch_bd
 
   // register access
   logic        reg_request;
+  logic        reg_request_next;
   logic        reg_write;
   logic [11:2] reg_address;
   logic [31:0] reg_write_data;
@@ -69,26 +70,27 @@ module epdcch_bd
   logic        reg_error;
 
   apb_bridge u_apb (
-    .pclk          (pclk),
-    .preset        (preset),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr[11:2]),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .clk           (clk),
-    .reset         (reset),
-    .reg_request   (reg_request),
-    .reg_write     (reg_write),
-    .reg_address   (reg_address),
-    .reg_write_data(reg_write_data),
-    .reg_response  (reg_response),
-    .reg_read_data (reg_read_data),
-    .reg_error     (reg_error),
-    .scan_en       (scan_en)
+    .pclk            (pclk),
+    .preset          (preset),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr[11:2]),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .clk             (clk),
+    .reset           (reset),
+    .reg_request     (reg_request),
+    .reg_request_next(reg_request_next),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_response    (reg_response),
+    .reg_read_data   (reg_read_data),
+    .reg_error       (reg_error),
+    .scan_en         (scan_en)
   );
 
   // current table
@@ -122,21 +124,27 @@ module epdcch_bd
 
   // stream events
   logic        stream_start;
+  logic        stream_start_next;
   logic [2:0]  stream_carrier;
   logic [3:0]  stream_subframe;
   logic [2:0]  stream_frame;
   logic        stream_end;
+  logic        stream_end_next;
   logic [9:0]  stream_beats;
   logic [2:0]  stream_errors;
   logic        pair_written;
   logic [3:0]  pair_written_index;
   logic        est_done;
+  logic        est_done_next;
   logic        banks_free;
 
   // counters and status
   logic stall_pulse;
+  logic stall_pulse_next;
   logic decode_pulse;
+  logic decode_pulse_next;
   logic hit_pulse;
+  logic hit_pulse_next;
   logic search_busy;
 
   config_regs u_config (
@@ -144,6 +152,7 @@ module epdcch_bd
     .reset              (reset),
     .scan_en            (scan_en),
     .reg_request        (reg_request),
+    .reg_request_next   (reg_request_next),
     .reg_write          (reg_write),
     .reg_address        (reg_address),
     .reg_write_data     (reg_write_data),
@@ -151,10 +160,14 @@ module epdcch_bd
     .reg_read_data      (reg_read_data),
     .reg_error          (reg_error),
     .stream_start       (stream_start),
+    .stream_start_next  (stream_start_next),
     .stream_carrier     (stream_carrier),
     .stall_pulse        (stall_pulse),
+    .stall_pulse_next   (stall_pulse_next),
     .decode_pulse       (decode_pulse),
+    .decode_pulse_next  (decode_pulse_next),
     .hit_pulse          (hit_pulse),
+    .hit_pulse_next     (hit_pulse_next),
     .search_busy        (search_busy),
     .cur_valid          (cur_valid),
     .cur_pair_count     (cur_pair_count),
@@ -205,6 +218,7 @@ module epdcch_bd
     .cur_valid         (cur_valid),
     .cur_pair_count    (cur_pair_count),
     .stream_start      (stream_start),
+    .stream_start_next (stream_start_next),
     .stream_carrier    (stream_carrier),
     .stream_subframe   (stream_subframe),
     .stream_frame      (stream_frame),
@@ -215,6 +229,7 @@ module epdcch_bd
     .pair_written      (pair_written),
     .pair_written_index(pair_written_index),
     .stream_end        (stream_end),
+    .stream_end_next   (stream_end_next),
     .stream_beats      (stream_beats),
     .stream_errors     (stream_errors),
     .banks_free        (banks_free)
@@ -246,13 +261,18 @@ module epdcch_bd
   // pilot estimation
   logic pilot_busy;
   logic pilot_clock_enable;
+  logic pilot_clock_enable_q;
   logic pilot_clk;
 
   assign pilot_clock_enable = reset || stream_start || pilot_busy;
 
+  always_ff @(posedge clk) begin
+    pilot_clock_enable_q <= pilot_clock_enable || stream_start_next;
+  end
+
   clock_gate u_pilot_clock_gate (
     .clk      (clk),
-    .enable   (pilot_clock_enable),
+    .enable   (pilot_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(pilot_clk)
   );
@@ -281,11 +301,13 @@ module epdcch_bd
     .est_write_data0   (est_write_data0),
     .est_write_data1   (est_write_data1),
     .est_done          (est_done),
+    .est_done_next     (est_done_next),
     .busy              (pilot_busy)
   );
 
   // decode jobs and soft bits
   logic          job_valid;
+  logic          job_valid_next;
   logic          job_ready;
   logic          job_done_only;
   logic          job_final;
@@ -298,19 +320,25 @@ module epdcch_bd
   logic [15:0]   job_done_tag;
   logic [27:0]   job_done_status;
   logic [LANES-1:0]        acc_valid;
+  logic [LANES-1:0]        acc_valid_next;
   logic [2*LANES-1:0][4:0] acc_soft;
   logic                    acc_last;
 
   // gather and lanes
   logic gather_busy;
   logic gather_clock_enable;
+  logic gather_clock_enable_q;
   logic gather_clk;
 
   assign gather_clock_enable = reset || stream_start || stream_end || est_done || gather_busy;
 
+  always_ff @(posedge clk) begin
+    gather_clock_enable_q <= gather_clock_enable || stream_start_next || stream_end_next || est_done_next;
+  end
+
   clock_gate u_gather_clock_gate (
     .clk      (clk),
-    .enable   (gather_clock_enable),
+    .enable   (gather_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(gather_clk)
   );
@@ -361,8 +389,10 @@ module epdcch_bd
     .est_read_data1     (est_read_data1),
     .banks_free         (banks_free),
     .stall_pulse        (stall_pulse),
+    .stall_pulse_next   (stall_pulse_next),
     .search_busy        (search_busy),
     .job_valid          (job_valid),
+    .job_valid_next     (job_valid_next),
     .job_ready          (job_ready),
     .job_done_only      (job_done_only),
     .job_final          (job_final),
@@ -375,6 +405,7 @@ module epdcch_bd
     .job_done_tag       (job_done_tag),
     .job_done_status    (job_done_status),
     .acc_valid          (acc_valid),
+    .acc_valid_next     (acc_valid_next),
     .acc_soft           (acc_soft),
     .acc_last           (acc_last),
     .busy               (gather_busy)
@@ -383,43 +414,50 @@ module epdcch_bd
   // decoder
   logic decoder_busy;
   logic decoder_clock_enable;
+  logic decoder_clock_enable_q;
   logic decoder_clk;
 
   assign decoder_clock_enable = reset || job_valid || acc_valid != '0 || decoder_busy;
 
+  always_ff @(posedge clk) begin
+    decoder_clock_enable_q <= decoder_clock_enable || job_valid_next || acc_valid_next != '0;
+  end
+
   clock_gate u_decoder_clock_gate (
     .clk      (clk),
-    .enable   (decoder_clock_enable),
+    .enable   (decoder_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(decoder_clk)
   );
 
   decoder u_decoder (
-    .clk            (decoder_clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .job_valid      (job_valid),
-    .job_ready      (job_ready),
-    .job_done_only  (job_done_only),
-    .job_final      (job_final),
-    .job_k          (job_k),
-    .job_tag        (job_tag),
-    .job_size_index (job_size_index),
-    .job_rnti_enable(job_rnti_enable),
-    .job_ant_sel    (job_ant_sel),
-    .job_rnti       (job_rnti),
-    .job_done_tag   (job_done_tag),
-    .job_done_status(job_done_status),
-    .acc_valid      (acc_valid),
-    .acc_soft       (acc_soft),
-    .acc_last       (acc_last),
-    .res_valid      (res_valid),
-    .res_ready      (res_ready),
-    .res_data       (res_data),
-    .res_tag        (res_tag),
-    .decode_pulse   (decode_pulse),
-    .hit_pulse      (hit_pulse),
-    .busy           (decoder_busy)
+    .clk              (decoder_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .job_valid        (job_valid),
+    .job_ready        (job_ready),
+    .job_done_only    (job_done_only),
+    .job_final        (job_final),
+    .job_k            (job_k),
+    .job_tag          (job_tag),
+    .job_size_index   (job_size_index),
+    .job_rnti_enable  (job_rnti_enable),
+    .job_ant_sel      (job_ant_sel),
+    .job_rnti         (job_rnti),
+    .job_done_tag     (job_done_tag),
+    .job_done_status  (job_done_status),
+    .acc_valid        (acc_valid),
+    .acc_soft         (acc_soft),
+    .acc_last         (acc_last),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .res_data         (res_data),
+    .res_tag          (res_tag),
+    .decode_pulse     (decode_pulse),
+    .decode_pulse_next(decode_pulse_next),
+    .hit_pulse        (hit_pulse),
+    .hit_pulse_next   (hit_pulse_next),
+    .busy             (decoder_busy)
   );
 
   // tone banks, tone_in write before pilot_est read before gather read

@@ -49,9 +49,11 @@ module gather (
 
   output logic         banks_free,
   output logic         stall_pulse,
+  output logic         stall_pulse_next,
   output logic         search_busy,
 
   output logic         job_valid,
+  output logic         job_valid_next,
   input  logic         job_ready,
   output logic         job_done_only,
   output logic         job_final,
@@ -65,6 +67,7 @@ module gather (
   output logic [27:0]  job_done_status,
 
   output logic [1:0]   acc_valid,
+  output logic [1:0]   acc_valid_next,
   output logic [19:0]  acc_soft,
   output logic         acc_last,
 
@@ -271,13 +274,15 @@ module gather (
   assign plan_take = (phase == SEARCH) && !candidate_valid && plan_valid;
   assign search_finished = !candidate_valid && !plan_valid && plan_exhausted;
 
+  logic candidate_valid_next;
+
+  assign candidate_valid_next = plan_take || (candidate_valid && !candidate_done);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
-    end else if (plan_take) begin
-      candidate_valid <= 1'b1;
-    end else if (candidate_done) begin
-      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= candidate_valid_next;
     end
   end
 
@@ -324,6 +329,10 @@ module gather (
   logic [2:0] cache_pipe_slot [3];
   logic       cache_pipe_port_high [3];
   logic       cache_pipe_distributed [3];
+
+  logic cache_loaded_next;
+
+  assign cache_loaded_next = !plan_take && (cache_loaded || (cache_loading && !cache_request && cache_pipe_valid == 3'b0));
 
   always_ff @(posedge clk) begin
     if (reset || plan_take) begin
@@ -400,13 +409,13 @@ module gather (
                        (jobs_issued != cur_size_count) && gold_ready && final_known;
   assign gold_load = present_job;
 
+  assign job_valid_next = !job_taken && (job_valid || present_job || phase == REPORT);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       job_valid <= 1'b0;
-    end else if (job_taken) begin
-      job_valid <= 1'b0;
-    end else if (present_job || (phase == REPORT)) begin
-      job_valid <= 1'b1;
+    end else begin
+      job_valid <= job_valid_next;
     end
   end
 
@@ -430,13 +439,15 @@ module gather (
     end
   end
 
+  logic issue_active_next;
+
+  assign issue_active_next = (job_taken && !job_done_only) || (issue_active && !issue_end);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_active <= 1'b0;
-    end else if (job_taken && !job_done_only) begin
-      issue_active <= 1'b1;
-    end else if (issue_active && issue_end) begin
-      issue_active <= 1'b0;
+    end else begin
+      issue_active <= issue_active_next;
     end
   end
 
@@ -831,11 +842,13 @@ module gather (
     end
   end
 
+  assign stall_pulse_next = issue_active && !issue_second && !(issue_first && first_last);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stall_pulse <= 1'b0;
     end else begin
-      stall_pulse <= issue_active && !issue_second && !(issue_first && first_last);
+      stall_pulse <= stall_pulse_next;
     end
   end
 
@@ -843,14 +856,24 @@ module gather (
   // the sequence moves only at table_start, at a job's load and while elements issue. the load can come only while a
   // candidate has its estimates and no job is presented, which keeps the enable on registered terms.
   logic gold_busy;
+  logic gold_busy_next;
   logic gold_clock_enable;
+  logic gold_clock_enable_next;
+  logic gold_clock_enable_q;
   logic gold_clk;
 
   assign gold_clock_enable = reset || table_start || gold_busy || issue_active || (candidate_valid && cache_loaded && !job_valid);
 
+  assign gold_clock_enable_next = reset || stream_start || gold_busy_next || issue_active_next
+                               || (candidate_valid_next && cache_loaded_next && !job_valid_next);
+
+  always_ff @(posedge clk) begin
+    gold_clock_enable_q <= gold_clock_enable_next;
+  end
+
   clock_gate u_gold_clock_gate (
     .clk      (clk),
-    .enable   (gold_clock_enable),
+    .enable   (gold_clock_enable_q || reset),
     .scan_en  (scan_en),
     .gated_clk(gold_clk)
   );
@@ -867,7 +890,8 @@ module gather (
     .gold_set        (candidate_set),
     .gold_advance    (2'(issue_first) + 2'(issue_second)),
     .gold_bits       (gold_bits),
-    .busy            (gold_busy)
+    .busy            (gold_busy),
+    .busy_next       (gold_busy_next)
   );
 
   // lane inputs
@@ -876,13 +900,16 @@ module gather (
   logic [39:0] lane_tone [2];
   logic [43:0] lane_est [2];
   logic [1:0]  lane_scramble [2];
+  logic [1:0]  lane_valid_next;
+
+  assign lane_valid_next = {issue_second, issue_first};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_valid <= '0;
       lane_last <= '0;
     end else begin
-      lane_valid <= {issue_second, issue_first};
+      lane_valid <= lane_valid_next;
       lane_last <= {second_last && issue_second, first_last && issue_first};
     end
   end
@@ -910,36 +937,44 @@ module gather (
   // lanes
   logic [1:0] soft_last;
   logic [1:0] lane_busy;
+  logic [1:0] lane_busy_next;
   logic [1:0] lanes_clock_enable;
 
   for (genvar i = 0; i < 2; i++) begin : u_lane
     logic lane_clock_enable;
+    logic lane_clock_enable_q;
     logic lane_clk;
 
     assign lane_clock_enable = reset || lane_valid[i] || lane_busy[i];
     assign lanes_clock_enable[i] = lane_clock_enable;
 
+    always_ff @(posedge clk) begin
+      lane_clock_enable_q <= reset || lane_valid_next[i] || lane_busy_next[i];
+    end
+
     clock_gate u_lane_clock_gate (
       .clk      (clk),
-      .enable   (lane_clock_enable),
+      .enable   (lane_clock_enable_q || reset),
       .scan_en  (scan_en),
       .gated_clk(lane_clk)
     );
 
     lane u_lane (
-      .clk        (lane_clk),
-      .reset      (reset),
-      .valid      (lane_valid[i]),
-      .last       (lane_last[i]),
-      .tone       (lane_tone[i]),
-      .est        (lane_est[i]),
-      .scramble   (lane_scramble[i]),
-      .shift      (search_shift),
-      .soft_valid (acc_valid[i]),
-      .soft_last  (soft_last[i]),
-      .soft_even  (acc_soft[10*i +: 5]),
-      .soft_odd   (acc_soft[10*i + 5 +: 5]),
-      .busy       (lane_busy[i])
+      .clk             (lane_clk),
+      .reset           (reset),
+      .valid           (lane_valid[i]),
+      .last            (lane_last[i]),
+      .tone            (lane_tone[i]),
+      .est             (lane_est[i]),
+      .scramble        (lane_scramble[i]),
+      .shift           (search_shift),
+      .soft_valid      (acc_valid[i]),
+      .soft_valid_next (acc_valid_next[i]),
+      .soft_last       (soft_last[i]),
+      .soft_even       (acc_soft[10*i +: 5]),
+      .soft_odd        (acc_soft[10*i + 5 +: 5]),
+      .busy            (lane_busy[i]),
+      .busy_next       (lane_busy_next[i])
     );
   end
 

@@ -10,7 +10,8 @@ module gold_seq (
   input  logic       gold_set,
   input  logic [1:0] gold_advance,
   output logic [3:0] gold_bits,
-  output logic       busy
+  output logic       busy,
+  output logic       busy_next
 );
 
   // x1 and the x2 columns after 1600 steps
@@ -30,6 +31,7 @@ module gold_seq (
   logic [30:0] x2;
 
   assign busy = base_busy;
+  assign busy_next = gold_start || (base_busy && !base_set);
 
   // per-set base states
   always_comb begin

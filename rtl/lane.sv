@@ -8,10 +8,12 @@ module lane (
   input  logic [1:0]  scramble,
   input  logic [4:0]  shift,
   output logic        soft_valid,
+  output logic        soft_valid_next,
   output logic        soft_last,
   output logic [4:0]  soft_even,
   output logic [4:0]  soft_odd,
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next
 );
 
   // four radix-4 Booth products of five rows each and one row for the last sign corrections
@@ -239,5 +241,7 @@ module lane (
   assign soft_valid = valid_pipe[3];
   assign soft_last = last_pipe[3];
   assign busy = |valid_pipe;
+  assign soft_valid_next = valid_pipe[2];
+  assign busy_next = valid || valid_pipe[2:0] != '0;
 
 endmodule

@@ -22,6 +22,7 @@ module pilot_est (
   output logic [45:0]       est_write_data0,
   output logic [45:0]       est_write_data1,
   output logic              est_done,
+  output logic              est_done_next,
   output logic              busy
 );
 
@@ -97,6 +98,7 @@ module pilot_est (
   end
 
   assign all_done = searchable && !done_sent && done_count == cur_pair_count;
+  assign est_done_next = all_done && !stream_start;
 
   // the unit works from stream_start until est_done has been sent, or until a failed stream stops the sequence
   assign busy = (sequence_enabled && !done_sent) || est_done;

@@ -8,8 +8,10 @@ module traceback (
   output logic [6:0]  read_address,
   input  logic [63:0] read_data,
   output logic        bit_valid,
+  output logic        bit_valid_next,
   output logic        bit_value,
-  output logic        busy
+  output logic        busy,
+  output logic        busy_next
 );
 
   // word reads, newest step first
@@ -60,7 +62,9 @@ module traceback (
 
   // the bit of a step is the top state bit after it
   assign bit_valid = word_valid_q[1] && word_index_q < k;
+  assign bit_valid_next = word_valid_q[0] && !start && word_index_q - 7'(word_valid_q[1]) < k;
   assign bit_value = state_q[5];
   assign busy = read_enable || word_valid_q != '0;
+  assign busy_next = start || read_enable || word_valid_q[0];
 
 endmodule

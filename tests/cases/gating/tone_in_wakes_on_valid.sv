@@ -12,6 +12,7 @@ module tone_in (
   input  logic         cur_valid,
   input  logic [4:0]   cur_pair_count,
   output logic         stream_start,
+  output logic         stream_start_next,
   output logic [2:0]   stream_carrier,
   output logic [3:0]   stream_subframe,
   output logic [2:0]   stream_frame,
@@ -22,6 +23,7 @@ module tone_in (
   output logic         pair_written,
   output logic [3:0]   pair_written_index,
   output logic         stream_end,
+  output logic         stream_end_next,
   output logic [9:0]   stream_beats,
   output logic [2:0]   stream_errors,
   input  logic         banks_free
@@ -98,12 +100,13 @@ module tone_in (
   assign activate = (taken && !busy_next) || release_beat;
   assign hold_waiting_next = (taken || hold_waiting) && busy_next;
   assign starting = activate && !stream_open;
+  assign stream_start_next = starting;
 
-  // this copy raises ready only once a beat has been offered, as a port that
-  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   // ready drops as soon as tone_last reaches the capture flops. the beat
   // taken in the cycle after it belongs to the next stream and waits in the
   // hold register.
+  // this copy raises ready only once a beat has been offered, as a port that
+  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_reg <= 1'b0;
@@ -197,6 +200,7 @@ module tone_in (
 
   assign expected_beats = {cur_pair_count, 6'b0} - {3'b0, cur_pair_count, 3'b0};
   assign stream_beats = beat_count;
+  assign stream_end_next = closing;
 
   always_ff @(posedge clk) begin
     if (reset) begin
