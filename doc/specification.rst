@@ -197,13 +197,15 @@ Unit gates
 ~~~~~~~~~~
 
 A unit's gate sits in the module that instantiates the unit and is named
-``u_<group>_clock_gate``, with its enable net ``<group>_clock_enable``
+``u_<group>_clock_gate``, with its enable register
+``<group>_clock_enable_q`` and the combined enable ``<group>_clock_enable``
 beside it. The gates of ``pilot``, ``gather``, ``decoder`` and ``control``
 hang on the free clock. The lanes and ``gold_seq`` hang on the gated clock
 of ``gather``, and ``viterbi``, ``traceback``, ``crc_check`` and
 ``result_out`` on that of ``decoder``. An inner unit's enable is always
 contained in its parent's, so no gate closes over a unit that still has
-work.
+work. The table gives the combined enable, which is high in every cycle
+before an edge on which the unit must be clocked.
 
 .. list-table::
    :header-rows: 1
@@ -277,26 +279,98 @@ the unit that takes it. The outputs and their rest values are listed, one
 line a group, in ``tests/cases/gating/groups.txt``, and every one of them
 must be at its rest value whenever its gate is closed.
 
-The enables of the gates on the free clock are formed from registered
-signals only, through a few gates of logic. Such a gate's clock arrives
-ahead of its leaves' by the tree below it, so its enable has about 600 ps
-to settle.
-The inner gates may also use one level of handshake logic (the
-hand-over to traceback, a decode result, a decoded bit), because their
-clock arrives close to their leaves. No gate needs a multicycle or
-false-path exception.
+Registered enables
+~~~~~~~~~~~~~~~~~~
+
+A unit gate drives the whole clock tree of its unit, so its clock pin is
+reached about 600 ps before the unit's registers. An enable formed in
+logic from those registers would have only the rest of the cycle to
+settle. Each unit gate therefore takes its enable from one flop,
+``<group>_clock_enable_q``, clocked by the same clock as the gate (the
+free clock for the top-level gates, the gated clock of ``gather`` or
+``decoder`` for the inner ones). The gate's enable pin sees
+``<group>_clock_enable_q || reset``, so the path is one flop and one OR
+gate and needs no multicycle or false-path exception.
+
+The flop loads, one cycle ahead, the combined enable of the next cycle.
+Terms that come from other units are taken from their own next-state
+logic (the D input of the request register), not from the register, so
+the gate opens in the same cycle as it would with the combined enable.
+The unit's own busy terms are either taken from their next state as well,
+or covered by the combined enable of the present cycle. The second form
+holds the gate open for one cycle after the unit's last work, which costs
+one edge of the group per busy period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - group
+     - terms taken from the next state
+     - own busy terms
+   * - ``pilot``
+     - ``stream_start_next`` (``starting`` of ``tone_in``)
+     - through the present enable
+   * - ``gather``
+     - ``stream_start_next``, ``stream_end_next``, ``est_done_next``
+     - through the present enable
+   * - ``lane``
+     - ``lane_valid_next``
+     - exact, ``busy_next`` of the lane
+   * - ``gold``
+     - ``stream_start`` (for ``table_start``), ``issue_active_next``,
+       ``candidate_valid_next``, ``cache_loaded_next``, ``job_valid_next``
+     - exact, ``busy_next`` of ``gold_seq``
+   * - ``decoder``
+     - ``job_valid_next``, ``acc_valid_next``
+     - through the present enable
+   * - ``viterbi``
+     - the pass start from the next accumulate and Viterbi stage state,
+       ``read_valid_q[0]``
+     - through the present enable
+   * - ``traceback``
+     - ``trace_start_next``
+     - exact, ``busy_next`` of ``traceback``
+   * - ``crc_check``
+     - ``trace_start_next``, ``bit_valid_next`` of ``traceback``
+     - exact, ``busy_next`` of ``crc_check``
+   * - ``result_out``
+     - the hand-over from the next Viterbi stage and ``trace_state_next``,
+       the decode result, the done record
+     - through the present enable
+   * - ``control``
+     - ``reg_request_next``, ``stream_start_next``, ``stall_pulse_next``,
+       ``decode_pulse_next``, ``hit_pulse_next``
+     - ``reg_request``, a commit check or an evaluate step of the present
+       cycle
+
+The hand-over term of ``result_out`` leaves out the room test. The room
+is short only while at least two records wait in the FIFO or at the port,
+and the gate is open for those anyway.
+
+An inner enable register loads only while its parent's gate is open.
+While the parent is closed, every term of the inner enable is frozen with
+the parent's registers, so the value held is still sufficient when the
+parent opens again.
+
+The combined enable stays in the RTL as the reference for the registered
+one. The gating bench requires it to be low in every cycle in which the
+gate's enable pin is low and ``scan_en`` is low, so a registered enable
+may open a gate more often than the reference but never later.
 
 Wake-up
 ~~~~~~~
 
 Each unit's enable contains the registered request that sends its first
 input: ``stream_start`` for ``pilot`` and ``gather``, ``reg_request`` and
-``stream_start`` for ``control``, ``job_valid`` for ``decoder``, ``lane_valid`` for a lane, the pass start
-and ``read_valid_q`` for ``viterbi``, ``trace_start_q`` for
-``traceback`` and ``crc_check``, and the hand-over for ``result_out``.
-The request is set one cycle before the edge on which the unit takes it,
-so the gate is open for that edge and no cycle is added to any path. The
-throughput figures are therefore those of release 1.1.
+``stream_start`` for ``control``, ``job_valid`` for ``decoder``,
+``lane_valid`` for a lane, the pass start and ``read_valid_q`` for
+``viterbi``, ``trace_start_q`` for ``traceback`` and ``crc_check``, and
+the hand-over for ``result_out``. The request is set one cycle before the
+edge on which the unit takes it. The enable register loads the same
+request from the request's next-state logic on the edge that sets the
+request, so the gate is open for the following edge and no cycle is added
+to any path. The throughput figures are therefore those of release 1.1.
 
 The tone port registers and the control of ``tone_in`` are always
 clocked, so the first beat of a stream is taken in the cycle it is
@@ -330,11 +404,11 @@ clock is:
    * - configuration tables
      -
      - 160
-   * - unit gates on the free clock
-     -
+   * - unit gates on the free clock, with their enable registers
+     - 4
      - 4
 
-That is 202 flops and 179 ICG clock pins. The flops behind the
+That is 206 flops and 179 ICG clock pins. The flops behind the
 configuration tables' own gates load only on a register write or a commit.
 
 Macro and read-register gates

@@ -333,3 +333,153 @@ closed, and no inner unit open under a closed parent.
 
 No synthesis or timing run was made on the new RTL, so the enable times
 of the gates on the free clock (about 600 ps) are not yet measured.
+
+Registered unit gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial ``trial20`` (power record, Trial of the measures) showed that a
+unit gate's clock pin is reached about 637 ps before the registers of its
+unit at SS, because the gate drives the whole subtree. Each unit gate's
+enable was logic of those registers (the one of ``gather`` an OR of about
+45 terms), so the enable paths missed setup by up to 429.1 ps before
+repair, on ``u_decoder_clock_gate``.
+
+At ``458ab1a`` every unit gate takes its enable from one flop,
+``<group>_clock_enable_q``, on the clock of the module that holds the
+gate, ORed with the registered reset. The flop loads the next cycle's
+enable. Requests from other units (``stream_start``, ``stream_end``,
+``est_done``, ``job_valid``, ``acc_valid``, ``lane_valid``,
+``issue_active``, the pass start, ``trace_start_q``, the hand-over, the
+decode result, ``reg_request`` and the count pulses) are taken from their
+own next-state logic, so every gate opens in the same cycle as before.
+The busy terms of lanes, ``gold``, ``traceback``, ``crc_check`` and
+``control`` are taken exactly from their next state. Those of ``pilot``,
+``gather``, ``decoder``, ``viterbi`` and ``result_out`` are covered by
+the present cycle's combined enable, which keeps the gate open for one
+more cycle after the unit's work. The hand-over term of ``result_out``
+leaves out the room test. The change adds eleven flops (four on the free
+clock, three below ``gather`` and four below ``decoder``) and alters no
+port, register or record.
+
+The gating bench counts the cycles in which each gate is closed (45,231
+cycles in all). Every gate loses the cycle after reset, in which its
+registered enable is still high. The five groups that keep their busy
+terms through the present enable lose one more cycle per busy period,
+which shows at ``viterbi`` and ``result_out`` (once a decode). The duty
+cycles are those of ``scripts/gate_activity.py`` in the search window of
+the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - closed, ``a6bc6d9``
+     - closed, ``458ab1a``
+     - search duty, ``a6bc6d9``
+     - search duty, ``458ab1a``
+   * - ``pilot``
+     - 43,687
+     - 43,682
+     - 7.8%
+     - 7.8%
+   * - ``gather``
+     - 23,313
+     - 23,306
+     - 93.4%
+     - 93.4%
+   * - ``lane`` 0
+     - 39,494
+     - 39,493
+     - 16.7%
+     - 16.7%
+   * - ``lane`` 1
+     - 40,183
+     - 40,182
+     - 14.1%
+     - 14.1%
+   * - ``gold``
+     - 39,716
+     - 39,715
+     - 15.5%
+     - 15.5%
+   * - ``decoder``
+     - 21,623
+     - 21,618
+     - 94.5%
+     - 94.5%
+   * - ``viterbi``
+     - 26,826
+     - 26,627
+     - 84.7%
+     - 85.5%
+   * - ``traceback``
+     - 35,142
+     - 35,141
+     - 51.6%
+     - 51.6%
+   * - ``crc_check``
+     - 40,686
+     - 40,685
+     - 29.5%
+     - 29.5%
+   * - ``result_out``
+     - 44,001
+     - 43,802
+     - 1.0%
+     - 1.8%
+   * - ``control``
+     - 42,503
+     - 42,502
+     - 6.3%
+     - 6.3%
+
+The estimated saving of the unit gates moves from 1.417 to 1.414 mW in
+the search window and from 3.264 to 3.271 mW in idle, where the new
+flops are counted below their gates.
+
+The checks on ``458ab1a`` and its records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``signoff run signoff/epdcch_bd.toml --only lock,design,bench``
+     - 16 of 16 items, ``bench_candidate_cycles`` 235.2 and
+       ``bench_search_cycles`` 60,916, as before
+   * - ``make gating``
+     - pass, 11 groups at rest while closed, and every combined enable
+       low whenever its gate's enable pin is low
+   * - ``make gating_fails``
+     - each of the three planted faults fails for its own reason, with
+       the copy of ``tone_in`` remade from the new file
+   * - ``python3 scripts/four_state.py``
+     - pass
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants``
+     - coverage 99.94% of lines and 99.42% of branches, mutants 25 of 30
+       over all modules (bar 26) and 20 of 20 in control logic
+   * - lockstep against ``a6bc6d9``
+     - the twelve bench runs, no difference at any port in any cycle
+
+The five mutant survivors are those of the earlier draw, at lines moved
+by the change (``apb_bridge.sv`` line 201, ``sram_32x46.sv`` line 23,
+``sram_128x64.sv`` line 21, ``search_space.sv`` line 238 and
+``gather.sv`` line 615). The list of open misses still names the old
+lines of the first and the last (199 and 604). The lockstep simulation was
+kept in the build folder and not committed. It places the RTL of
+``a6bc6d9`` beside the new RTL under the locked bench and compares
+``tone_ready``, ``res_valid``, ``res_data``, ``res_tag`` and
+``scan_out`` on every ``clk`` cycle and the APB outputs on every ``pclk``
+cycle, from the end of the first reset::
+
+  run.test=resets.log:LOCKSTEP clk cycles 121194 pclk cycles 12337 mismatches 0
+  run.test=workload.log:LOCKSTEP clk cycles 74259 pclk cycles 7559 mismatches 0
+
+With the fault of ``gating_fails`` planted in the old ``result_out``, the
+same comparison of the backpressure run reports differences at
+``res_valid``.
+
+No synthesis, layout or timing run was made on ``458ab1a``. The slack of
+the enable paths is therefore not measured, ``make gating_netlist`` has
+not run, and the second change of the trial (unit gates placed so that
+gated and free leaves balance) is still to come.
