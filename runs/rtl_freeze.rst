@@ -464,8 +464,8 @@ The checks on ``458ab1a`` and its records:
 The five mutant survivors are those of the earlier draw, at lines moved
 by the change (``apb_bridge.sv`` line 201, ``sram_32x46.sv`` line 23,
 ``sram_128x64.sv`` line 21, ``search_space.sv`` line 238 and
-``gather.sv`` line 615). The list of open misses still names the old
-lines of the first and the last (199 and 604). The lockstep simulation was
+``gather.sv`` line 615), as the list of open misses names them. The
+lockstep simulation was
 kept in the build folder and not committed. It places the RTL of
 ``a6bc6d9`` beside the new RTL under the locked bench and compares
 ``tone_ready``, ``res_valid``, ``res_data``, ``res_tag`` and
