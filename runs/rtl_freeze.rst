@@ -344,7 +344,7 @@ enable was logic of those registers (the one of ``gather`` an OR of about
 45 terms), so the enable paths missed setup by up to 429.1 ps before
 repair, on ``u_decoder_clock_gate``.
 
-At ``458ab1a`` every unit gate takes its enable from one flop,
+At ``64d2097`` every unit gate takes its enable from one flop,
 ``<group>_clock_enable_q``, on the clock of the module that holds the
 gate, ORed with the registered reset. The flop loads the next cycle's
 enable. Requests from other units (``stream_start``, ``stream_end``,
@@ -374,9 +374,9 @@ the workload run.
 
    * - group
      - closed, ``a6bc6d9``
-     - closed, ``458ab1a``
+     - closed, ``64d2097``
      - search duty, ``a6bc6d9``
-     - search duty, ``458ab1a``
+     - search duty, ``64d2097``
    * - ``pilot``
      - 43,687
      - 43,682
@@ -437,7 +437,7 @@ The estimated saving of the unit gates moves from 1.417 to 1.414 mW in
 the search window and from 3.264 to 3.271 mW in idle, where the new
 flops are counted below their gates.
 
-The checks on ``458ab1a`` and its records:
+The checks on ``64d2097`` and its records:
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +479,7 @@ With the fault of ``gating_fails`` planted in the old ``result_out``, the
 same comparison of the backpressure run reports differences at
 ``res_valid``.
 
-No synthesis, layout or timing run was made on ``458ab1a``. The slack of
+No synthesis, layout or timing run was made on ``64d2097``. The slack of
 the enable paths is therefore not measured, ``make gating_netlist`` has
 not run, and the second change of the trial (unit gates placed so that
 gated and free leaves balance) is still to come.

@@ -192,7 +192,7 @@ Release 2.0, open:
   -429.1 ps before repair and -65.0 ps at global route, hold -24.0 ps at
   FF, port skew 97.5 ps against 50.9, and one unit gate (ICGx1) drove its
   subtree at 133.4 ps of slew. The unit gates' enables are now registered
-  a cycle earlier (`458ab1a`, `runs/rtl_freeze.rst`, not yet through
+  a cycle earlier (`64d2097`, `runs/rtl_freeze.rst`, not yet through
   layout). The gates must still be placed so that gated and free leaves
   balance (`runs/power.rst`, Trial of the measures). Until then release
   2.0 cannot close timing, and no sign-off power figure of the measures
