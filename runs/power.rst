@@ -154,3 +154,49 @@ own inside it (for example the add-compare-select gates inside
 ``viterbi`` inside ``decoder``) sit at about 830 ps. A gate whose enable
 is the AND of its unit's enable and its own, with one ICG level under
 the free tree, would keep the tree as shallow as the baseline's.
+
+Trial ``trial21`` took the RTL with registered enables (``64d2097``, same
+flow inputs as ``trial20``) from a clone with an empty build folder
+through the tree step (``make cts FLOW_CORES=10``). The enables are no
+longer the worst paths, and the rest of the picture is the tree's depth:
+
+.. list-table:: Tree step, SS and FF on placement estimates
+   :header-rows: 1
+
+   * - figure
+     - baseline (``3509feb``)
+     - ``trial20`` (``8283fbf``)
+     - ``trial21`` (``64d2097``)
+   * - setup before repair
+     - -56.8 ps
+     - -429.1 ps
+     - -333.1 ps
+   * - setup after repair
+     - +0.2 ps
+     - -61.5 ps
+     - -49.6 ps
+   * - hold at FF after repair
+     - +4.1 ps
+     - -25.8 ps
+     - -20.7 ps
+   * - port skew at SS (limit 50.9)
+     - not in this stage's report (47.1 ps at sign-off)
+     - 97.5 ps
+     - 105.7 ps
+
+Mean clock arrival at SS by unit in ``trial21``: ``u_config`` 885 ps
+(4,385 registers), ``u_tone_in`` 889, ``u_pilot`` 887, ``u_decoder``
+817, ``u_gather`` 771, the tone bank read registers 919 to 952 ps, against
+428 ps over the whole baseline. The tree builder does balance the free
+leaves against the gated ones, but only by delaying every free leaf to
+the depth of the gated subtrees (the unit gates' clock pins sit at 352 to
+704 ps, each ICGx1 driving its subtree's root), and it leaves ``u_gather``
+about 110 ps early. Hold then fails where ``u_gather`` launches into
+``u_pilot`` (-62.9 ps at FF on ``u_pilot/written_count[4]`` before the
+tone inputs' delay cells), setup on the tone inputs and on
+``decoder_clock_enable_q`` (-79.6 and -57.8 ps), and a depth of 880 ps
+costs 5% OCV on twice the baseline's latency. The tree must be made as
+shallow as the baseline's: each gated register one ICG level below the
+free tree (enables ANDed instead of gates nested), unit gates strong
+enough to drive their subtree roots, and the tone inputs' budget kept
+against a mean arrival that no longer moves by 450 ps.

@@ -310,5 +310,14 @@ Runs
      - 0
      - not run
      - n/a
+   * - trial ``trial21``, registered unit gate enables (``power.rst``)
+     - ``64d2097``
+     - clock tree and repair (``make cts FLOW_CORES=10``)
+     - -49.6 (-333.1 before repair)
+     - -455.4
+     - -20.7 (fast), +4.8 (slow)
+     - n/a
+     - not run
+     - 20,475 um2 cells, 101,761 instances
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
