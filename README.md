@@ -185,18 +185,21 @@ Release 2.0, done so far (figures from the runs named, records in
 
 Release 2.0, open:
 
-- The unit gates break the clock tree's balance (run `trial20` of
-  `8283fbf`): the tree builder takes every ICG clock pin as a macro sink
-  and does not balance gated leaves against free ones, so a unit gate's
-  clock pin arrives about 637 ps before its leaves at SS. Setup was
-  -429.1 ps before repair and -65.0 ps at global route, hold -24.0 ps at
-  FF, port skew 97.5 ps against 50.9, and one unit gate (ICGx1) drove its
-  subtree at 133.4 ps of slew. The unit gates' enables are now registered
-  a cycle earlier (`64d2097`, `runs/rtl_freeze.rst`, not yet through
-  layout). The gates must still be placed so that gated and free leaves
-  balance (`runs/power.rst`, Trial of the measures). Until then release
-  2.0 cannot close timing, and no sign-off power figure of the measures
-  exists.
+- The clock tree does not close with the unit gates (`runs/power.rst`,
+  Trial of the measures). In run `trial20` of `8283fbf` a unit gate's
+  clock pin arrived about 637 ps before its leaves at SS and its
+  combinational enable missed setup by 429.1 ps before repair (-65.0 ps
+  at global route, hold -24.0 ps at FF, port skew 97.5 ps against 50.9).
+  The enables are now registered a cycle earlier (`64d2097`,
+  `runs/rtl_freeze.rst`). Run `trial21` of that commit through the tree
+  step: setup -333.1 ps before repair and -49.6 ps after, hold -20.7 ps,
+  port skew 105.7 ps. The tree builder balances free and gated leaves
+  only by delaying every leaf to about 880 ps at SS (the baseline's mean
+  is 428 ps) and leaves `u_gather` 110 ps early. Next: one ICG level
+  under the free tree (unit enables ANDed into the inner gates' enables
+  instead of nested gates), unit gates strong enough for their subtree
+  roots, then the tone input budget. Until then release 2.0 cannot close
+  timing, and no sign-off power figure of the measures exists.
 - Mutants: 25 of 30 over all modules against a bar of 26
   (`tb/pending`). Two survivors clock an idle SRAM through its macro
   gate and one makes an unused read in reset; sign-off sets such mutants
