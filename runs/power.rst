@@ -200,3 +200,18 @@ shallow as the baseline's: each gated register one ICG level below the
 free tree (enables ANDed instead of gates nested), unit gates strong
 enough to drive their subtree roots, and the tone inputs' budget kept
 against a mean arrival that no longer moves by 450 ps.
+
+``trial21`` went on through global route with no overflow (842,235 um):
+setup -36.6 ps at SS and hold -23.1 ps at FF after the stage's repair,
+130 tone inputs with a delay cell, port skew 100.8 ps. The clock pin of
+an estimate bank's macro gate saw 123.7 ps of slew at SS: the gate hangs
+on the net above a register leaf, and the post-tree sizing does not count
+that pin among the sinks it sizes for.
+
+A tree step from ``trial21``'s placement with the eleven unit gates sized
+up to ICGx5 before the tree builder (a copy of ``flow/cts.tcl`` in the
+build folder, not committed) gave setup -26.3 ps and hold -12.6 ps after
+repair, and port skew 77.2 ps at SS (39.4 at FF), against -49.6 ps,
+-20.7 ps and 105.7 ps with ICGx1. A stronger unit gate shortens its
+subtree, but does not by itself bring the tree back to the baseline's
+depth.

@@ -319,5 +319,23 @@ Runs
      - n/a
      - not run
      - 20,475 um2 cells, 101,761 instances
+   * - trial ``trial21``, global route (``power.rst``)
+     - ``64d2097``
+     - global route and repair
+     - -36.6
+     - -2,123.3
+     - -23.1 (fast), +2.4 (slow)
+     - 0
+     - not run
+     - 20,500 um2 cells, 102,037 instances
+   * - tree step from ``trial21``'s placement, unit gates ICGx5 (``power.rst``)
+     - ``64d2097`` with a copy of ``flow/cts.tcl`` in the build folder
+     - clock tree and repair
+     - -26.3
+     - n/a
+     - -12.6 (fast)
+     - n/a
+     - not run
+     - n/a
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

@@ -193,7 +193,9 @@ Release 2.0, open:
   The enables are now registered a cycle earlier (`64d2097`,
   `runs/rtl_freeze.rst`). Run `trial21` of that commit through the tree
   step: setup -333.1 ps before repair and -49.6 ps after, hold -20.7 ps,
-  port skew 105.7 ps. The tree builder balances free and gated leaves
+  port skew 105.7 ps; at global route -36.6 ps and -23.1 ps. Unit gates
+  sized to ICGx5 gave -26.3 ps and -12.6 ps at the tree step. The tree
+  builder balances free and gated leaves
   only by delaying every leaf to about 880 ps at SS (the baseline's mean
   is 428 ps) and leaves `u_gather` 110 ps early. Next: one ICG level
   under the free tree (unit enables ANDed into the inner gates' enables
