@@ -543,6 +543,8 @@ The tree of ``clk`` is built from the port with BUFx4, BUFx8 and BUFx12
 buffers, with clock wires estimated on M5. Clock gates are sinks of the
 tree like registers, and the registers behind each gate get a subtree of
 their own, which the tree builder balances against the ungated leaves.
+The unit gates (``u_<group>_clock_gate``) are sized to ICGx5 before the
+tree is built, because each drives the root of its unit's subtree.
 
 Every SRAM is clocked through its own clock gate (``u_macro_gate`` in its
 wrapper), enabled in the cycles that access it. An ICGx1 would drive the

@@ -3,6 +3,14 @@ set_wire_rc -clock -layer M5
 
 source [file join [file dirname [info script]] trace.tcl]
 
+# Each unit gate drives the root of its unit's subtree, which an ICGx1 does slowly enough to deepen the whole tree
+# (run trial21: setup -49.6 ps and port skew 105.7 ps after the tree step, -26.3 ps and 77.2 ps with ICGx5).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_clock_gate/u_icg [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  }
+}
+
 # Every SRAM is clocked by a gate of its own (any clock gate whose output reaches a macro clock pin). The gate's
 # clock pin, not the macro's, is taken off its clock net here and joined to the built tree afterwards: the tree builder
 # then sees neither gate nor macro, so it neither puts the macro on a macro tree of its own, well ahead of the
