@@ -194,13 +194,15 @@ Release 2.0, open:
   `runs/rtl_freeze.rst`). Run `trial21` of that commit through the tree
   step: setup -333.1 ps before repair and -49.6 ps after, hold -20.7 ps,
   port skew 105.7 ps; at global route -36.6 ps and -23.1 ps. Unit gates
-  sized to ICGx5 gave -26.3 ps and -12.6 ps at the tree step. The tree
+  sized to ICGx5 gave -26.3 ps and -12.6 ps at the tree step, and the
+  tree step now sizes them so (`flow/cts.tcl`). The tree
   builder balances free and gated leaves
   only by delaying every leaf to about 880 ps at SS (the baseline's mean
   is 428 ps) and leaves `u_gather` 110 ps early. Next: one ICG level
   under the free tree (unit enables ANDed into the inner gates' enables
-  instead of nested gates), unit gates strong enough for their subtree
-  roots, then the tone input budget. Until then release 2.0 cannot close
+  instead of nested gates), the macro gates' clock pins in the post-tree
+  sizing (123.7 ps of slew at an estimate bank's gate), then the tone
+  input budget. Until then release 2.0 cannot close
   timing, and no sign-off power figure of the measures exists.
 - Mutants: 25 of 30 over all modules against a bar of 26
   (`tb/pending`). Two survivors clock an idle SRAM through its macro
