@@ -67,7 +67,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Leaf clusters are kept within 30 um: the baseline's worst clock pin (61.5 ps at TT against 60) sat on a leaf net
+# 63 um wide behind a BUFx16f, which no sizing can help (runs/power.rst, Baseline).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 # Timing is repaired after the tree, in POST_CTS_TCL, once the port budgets have been measured against it.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -77,13 +79,15 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # estimates to extracted parasitics. At 15 ps it was as large as a same-leaf shift step's whole slack (15.2 ps at the
 # fast corner), so every scan input took a buffer string (runs/detailed_route.rst).
 export HOLD_SLACK_MARGIN = 5
-# Electrical repair aims 10% inside the slew and capacitance limits, since a net repaired to its limit on estimated
-# parasitics can leave it once extracted (a scan input at 0.3239 ns against 0.32, run clean2).
+# Electrical repair aims inside the slew and capacitance limits, since a net repaired to its limit on estimated
+# parasitics can leave it once extracted (a scan input at 0.3239 ns against 0.32, run clean2). Repair reads the slow
+# corner, and a heavily loaded net slews about 8% more at the fast one: the baseline's 80-load net in u_gather read
+# 0.301 ns at SS and 0.325 ns at FF against 0.32, so the slew margin is 20%.
 # Port inputs get 15 ps more hold margin in the flow's constraints (constraints/func.sdc), for the step to extracted
 # parasitics (18 ps on tone_data[9] in run clean2). Repair_timing alone left 1,791 endpoints at 20 ps (RSZ-0064), so
 # delay cells finish the port and SRAM inputs after the tree and after global route (flow/hold_cells.tcl).
 export FLOW_PORT_HOLD_MARGIN = 15
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 # The stock reports can hang once the port budgets refer to a register behind a clock gate that an input (scan_en)
 # enables, so each stage from the tree on writes its own summary instead.

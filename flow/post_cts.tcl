@@ -5,37 +5,56 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# the nets below a clock net through the tree's buffers, and the register clock pins on them
+# The register clock pins below a clock net, through the tree's buffers and through clock gates, each with its tap:
+# for a register on the free tree the net above its leaf buffer (or its own net where no buffer drives it), for a
+# register behind a gate the free net at that gate's clock pin. A macro clocked from the tap, through its own gate
+# and buffer, then trails the register by about one buffer's delay.
 proc register_leaves {net} {
-  set nets {}
-  set pending [list $net]
+  set leaves {}
+  set pending [list [list $net ""]]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
-    lappend nets $net
+    set pending [lassign $pending item]
+    lassign $item net gate_tap
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-        set output [[$load getInst] findITerm Y]
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name]} {
+        set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] $gate_tap]
+        }
+      } elseif {[string match ICG* $name]} {
+        if {[[$load getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$gate_tap eq "" ? $net : $gate_tap}]]
+        }
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        if {$gate_tap ne ""} {
+          lappend leaves [list $load $gate_tap]
+        } else {
+          set tap $net
+          set leaf_driver [driver_of $net]
+          if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+            set tap [[[$leaf_driver getInst] findITerm A] getNet]
+          }
+          lappend leaves [list $load $tap]
         }
       }
     }
   }
-  set pins {}
-  foreach net $nets {
-    foreach load [$net getITerms] {
-      set master [[$load getInst] getMaster]
-      if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
-        lappend pins $load
-      }
-    }
-  }
-  return $pins
+  return $leaves
 }
 
-# Each SRAM's gate takes its clock from the net above the leaf of the nearest register on the gate's own clock, so
-# that the macro's edge, one gate and one buffer below that net, trails the neighbouring leaves and its read register
-# by about one clock buffer's delay. The macro's 25 fF clock pin gets a BUFx12 of its own behind the ICGx1, which
+# Each SRAM's gate takes its clock from the tap of the nearest register on the gate's own clock (above), so that the
+# macro's edge, one gate and one buffer below the tap, trails the neighbouring registers and its read register by
+# about one clock buffer's delay. The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which
 # alone would give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser
 # moves them out of its keep-out.
 set block [ord::get_db_block]
@@ -49,21 +68,18 @@ foreach macro_clock $::macro_clocks {
 
   set best ""
   set best_distance inf
-  foreach register_pin [register_leaves $source] {
+  foreach leaf [register_leaves $source] {
+    lassign $leaf register_pin register_tap
     lassign [pin_centre $register_pin] register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $register_pin
+      set tap $register_tap
     }
   }
   if {$best eq ""} {
     utl::error FLW 927 "no register leaf below [$source getName] for [$gate getName]"
-  }
-  set tap [$best getNet]
-  set leaf_driver [driver_of $tap]
-  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-    set tap [[[$leaf_driver getInst] findITerm A] getNet]
   }
   [$gate findITerm CLK] connect $tap
 

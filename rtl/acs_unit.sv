@@ -1,5 +1,9 @@
 module acs_unit (
   input  logic       clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic       free_clk,
+  input  logic       clk_enable,
   input  logic       reset,
   input  logic       scan_en,
   input  logic       clear,
@@ -30,8 +34,8 @@ module acs_unit (
 
   // metrics hold between passes for the end-state search
   clock_gate u_gate (
-    .clk      (clk),
-    .enable   (step || clear || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (step || clear || reset)),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );

@@ -2,6 +2,10 @@ module decoder
   import epdcch_pkg::*;
 (
   input  logic                     clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic                     free_clk,
+  input  logic                     clk_enable,
   input  logic                     reset,
   input  logic                     scan_en,
   input  logic                     job_valid,
@@ -105,6 +109,8 @@ module decoder
 
   softbit_rf u_softbit_rf (
     .clk         (clk),
+    .free_clk    (free_clk),
+    .clk_enable  (clk_enable),
     .reset       (reset),
     .scan_en     (scan_en),
     .clear       (decode_take),
@@ -131,8 +137,8 @@ module decoder
   logic traceback_context_clk;
 
   clock_gate u_accumulate_gate (
-    .clk      (clk),
-    .enable   (job_take || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (job_take || reset)),
     .scan_en  (scan_en),
     .gated_clk(accumulate_clk)
   );
@@ -219,14 +225,16 @@ module decoder
   end
 
   clock_gate u_viterbi_clock_gate (
-    .clk      (clk),
-    .enable   (viterbi_clock_enable_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (viterbi_clock_enable_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(viterbi_clk)
   );
 
   viterbi u_viterbi (
     .clk             (viterbi_clk),
+    .free_clk        (free_clk),
+    .clk_enable      (clk_enable && (viterbi_clock_enable_q || reset)),
     .reset           (reset),
     .scan_en         (scan_en),
     .start           (viterbi_start),
@@ -247,8 +255,8 @@ module decoder
   assign handoff = viterbi_full_q && viterbi_finished_q && traceback_idle && room >= {1'b0, room_needed};
 
   clock_gate u_viterbi_context_gate (
-    .clk      (clk),
-    .enable   (pass_start || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (pass_start || reset)),
     .scan_en  (scan_en),
     .gated_clk(viterbi_context_clk)
   );
@@ -334,8 +342,8 @@ module decoder
   end
 
   clock_gate u_traceback_clock_gate (
-    .clk      (clk),
-    .enable   (traceback_clock_enable_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (traceback_clock_enable_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(traceback_clk)
   );
@@ -369,8 +377,8 @@ module decoder
   end
 
   clock_gate u_crc_check_clock_gate (
-    .clk      (clk),
-    .enable   (crc_check_clock_enable_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (crc_check_clock_enable_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(crc_check_clk)
   );
@@ -397,8 +405,8 @@ module decoder
   );
 
   clock_gate u_traceback_context_gate (
-    .clk      (clk),
-    .enable   (handoff || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (handoff || reset)),
     .scan_en  (scan_en),
     .gated_clk(traceback_context_clk)
   );
@@ -456,6 +464,8 @@ module decoder
 
     sram_128x64 u_sram (
       .clk       (clk),
+      .free_clk  (free_clk),
+      .clk_enable(clk_enable),
       .reset     (reset),
       .scan_en   (scan_en),
       .enable    (bank_enable[b]),
@@ -532,14 +542,16 @@ module decoder
   end
 
   clock_gate u_result_out_clock_gate (
-    .clk      (clk),
-    .enable   (result_out_clock_enable_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (result_out_clock_enable_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(result_out_clk)
   );
 
   result_out u_result_out (
     .clk          (result_out_clk),
+    .free_clk     (free_clk),
+    .clk_enable   (clk_enable && (result_out_clock_enable_q || reset)),
     .reset        (reset),
     .scan_en      (scan_en),
     .reserve      (handoff),

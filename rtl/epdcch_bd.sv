@@ -345,6 +345,8 @@ module epdcch_bd
 
   gather u_gather (
     .clk                (gather_clk),
+    .free_clk           (clk),
+    .clk_enable         (gather_clock_enable_q || reset),
     .reset              (reset),
     .scan_en            (scan_en),
     .stream_start       (stream_start),
@@ -432,6 +434,8 @@ module epdcch_bd
 
   decoder u_decoder (
     .clk              (decoder_clk),
+    .free_clk         (clk),
+    .clk_enable       (decoder_clock_enable_q || reset),
     .reset            (reset),
     .scan_en          (scan_en),
     .job_valid        (job_valid),

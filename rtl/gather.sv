@@ -1,5 +1,9 @@
 module gather (
   input  logic         clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic         free_clk,
+  input  logic         clk_enable,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -387,8 +391,8 @@ module gather (
     logic [87:0] entry;
 
     clock_gate u_gate (
-      .clk       (clk),
-      .enable    (reset || (cache_pipe_valid[2] && cache_pipe_slot[2] == 3'(k))),
+      .clk       (free_clk),
+      .enable    (clk_enable && (reset || (cache_pipe_valid[2] && cache_pipe_slot[2] == 3'(k)))),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -709,15 +713,15 @@ module gather (
     logic odd_clk;
 
     clock_gate u_even_gate (
-      .clk       (clk),
-      .enable    (reset || (even_write && even_row == (QUEUE_BITS-1)'(r))),
+      .clk       (free_clk),
+      .enable    (clk_enable && (reset || (even_write && even_row == (QUEUE_BITS-1)'(r)))),
       .scan_en   (scan_en),
       .gated_clk (even_clk)
     );
 
     clock_gate u_odd_gate (
-      .clk       (clk),
-      .enable    (reset || (odd_write && odd_row == (QUEUE_BITS-1)'(r))),
+      .clk       (free_clk),
+      .enable    (clk_enable && (reset || (odd_write && odd_row == (QUEUE_BITS-1)'(r)))),
       .scan_en   (scan_en),
       .gated_clk (odd_clk)
     );
@@ -872,8 +876,8 @@ module gather (
   end
 
   clock_gate u_gold_clock_gate (
-    .clk      (clk),
-    .enable   (gold_clock_enable_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (gold_clock_enable_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(gold_clk)
   );
@@ -919,8 +923,8 @@ module gather (
   logic issue_clk;
 
   clock_gate u_issue_gate (
-    .clk      (clk),
-    .enable   (issue_active || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (issue_active || reset)),
     .scan_en  (scan_en),
     .gated_clk(issue_clk)
   );
@@ -953,8 +957,8 @@ module gather (
     end
 
     clock_gate u_lane_clock_gate (
-      .clk      (clk),
-      .enable   (lane_clock_enable_q || reset),
+      .clk      (free_clk),
+      .enable   (clk_enable && (lane_clock_enable_q || reset)),
       .scan_en  (scan_en),
       .gated_clk(lane_clk)
     );

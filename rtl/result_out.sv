@@ -1,5 +1,9 @@
 module result_out (
   input  logic        clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic        free_clk,
+  input  logic        clk_enable,
   input  logic        reset,
   input  logic        scan_en,
   input  logic        reserve,
@@ -35,8 +39,8 @@ module result_out (
     logic slot_clk;
 
     clock_gate u_gate (
-      .clk      (clk),
-      .enable   ((push && write_pointer_q == 2'(i)) || reset),
+      .clk      (free_clk),
+      .enable   (clk_enable && ((push && write_pointer_q == 2'(i)) || reset)),
       .scan_en  (scan_en),
       .gated_clk(slot_clk)
     );
@@ -54,8 +58,8 @@ module result_out (
   logic port_clk;
 
   clock_gate u_port_gate (
-    .clk      (clk),
-    .enable   (load || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (load || reset)),
     .scan_en  (scan_en),
     .gated_clk(port_clk)
   );

@@ -2,6 +2,10 @@ module softbit_rf
   import epdcch_pkg::*;
 (
   input  logic                       clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic                       free_clk,
+  input  logic                       clk_enable,
   input  logic                       reset,
   input  logic                       scan_en,
   input  logic                       clear,
@@ -121,8 +125,8 @@ module softbit_rf
 
       // one gate per entry replaces the hold multiplexers
       clock_gate u_gate (
-        .clk      (clk),
-        .enable   (clear_q || select || reset),
+        .clk      (free_clk),
+        .enable   (clk_enable && (clear_q || select || reset)),
         .scan_en  (scan_en),
         .gated_clk(gated_clk)
       );

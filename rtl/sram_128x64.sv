@@ -1,5 +1,9 @@
 module sram_128x64 (
   input  logic         clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic         free_clk,
+  input  logic         clk_enable,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         enable,
@@ -17,8 +21,8 @@ module sram_128x64 (
   logic macro_clk;
 
   clock_gate u_macro_gate (
-    .clk      (clk),
-    .enable   (enable || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (enable || reset)),
     .scan_en  (scan_en),
     .gated_clk(macro_clk)
   );
@@ -42,8 +46,8 @@ module sram_128x64 (
   end
 
   clock_gate u_read_gate (
-    .clk      (clk),
-    .enable   (read_q || reset),
+    .clk      (free_clk),
+    .enable   (clk_enable && (read_q || reset)),
     .scan_en  (scan_en),
     .gated_clk(read_clk)
   );

@@ -1,5 +1,9 @@
 module viterbi (
   input  logic             clk,
+  // clk is gated from free_clk by a gate whose enable is clk_enable. The gates inside this unit take free_clk
+  // and AND clk_enable into their own enables, so that every register is one gate below the free clock tree.
+  input  logic             free_clk,
+  input  logic             clk_enable,
   input  logic             reset,
   input  logic             scan_en,
   input  logic             start,
@@ -80,6 +84,8 @@ module viterbi (
 
     acs_unit u_acs (
       .clk              (clk),
+      .free_clk         (free_clk),
+      .clk_enable       (clk_enable),
       .reset            (reset),
       .scan_en          (scan_en),
       .clear            (start),
