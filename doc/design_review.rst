@@ -314,7 +314,10 @@ cases below were found and fixed before the RTL was changed.
        same record on every edge once ``res_ready`` rises.
      - Groups are named by instance path. A group's gate is a sibling
        from the ungated tree, or a parent's enable includes every child's,
-       and a valid output not yet taken counts as work.
+       and a valid output not yet taken counts as work. Every gate inside
+       a unit takes the free clock with the unit's enable ANDed into its
+       own, so a closed parent stops its children as nested gates would,
+       with one gate level in the clock tree.
      - Clock gating bench: ``res_ready`` held low for 1,000 cycles past
        the last done record, then raised, with exactly one record taken
        for each posted

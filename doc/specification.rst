@@ -186,12 +186,14 @@ Power management
 
 The block searches for about 62 us of each 1 ms subframe and waits for the
 next stream for the rest, with both clocks running. Clock gates stop every
-register that has no work, at three levels: each SRAM macro and its read
-register, each unit (a group of registers named by its instance path), and
-inside the units the small gates that hold stored state (configuration
-tables, job contexts, estimate cache, word queue, register-file entries,
-add-compare-select metrics, result slots). Every gate is an instance of
-``clock_gate``, an ``ICGx1_ASAP7_75t_L``.
+register that has no work, with three kinds of gate: each SRAM macro and
+its read register, each unit (a group of registers named by its instance
+path), and inside the units the small gates that hold stored state
+(configuration tables, job contexts, estimate cache, word queue,
+register-file entries, add-compare-select metrics, result slots). Every
+gate is an instance of ``clock_gate``, an ``ICGx1_ASAP7_75t_L`` (the flow
+sizes the unit gates up), and every gate takes the free clock: a register
+is behind one gate at most, never behind a gate behind another.
 
 Unit gates
 ~~~~~~~~~~
@@ -199,13 +201,20 @@ Unit gates
 A unit's gate sits in the module that instantiates the unit and is named
 ``u_<group>_clock_gate``, with its enable register
 ``<group>_clock_enable_q`` and the combined enable ``<group>_clock_enable``
-beside it. The gates of ``pilot``, ``gather``, ``decoder`` and ``control``
-hang on the free clock. The lanes and ``gold_seq`` hang on the gated clock
-of ``gather``, and ``viterbi``, ``traceback``, ``crc_check`` and
-``result_out`` on that of ``decoder``. An inner unit's enable is always
-contained in its parent's, so no gate closes over a unit that still has
-work. The table gives the combined enable, which is high in every cycle
-before an edge on which the unit must be clocked.
+beside it. The lanes and ``gold_seq`` are units inside ``gather``, and
+``viterbi``, ``traceback``, ``crc_check`` and ``result_out`` units inside
+``decoder``. A unit's gate clocks only the unit's registers that have no
+gate of their own. Every gate inside a unit, an inner unit's gate or a
+storage gate, takes the free clock (``free_clk`` of the module) and ANDs
+the enable of the unit's gate (``clk_enable`` of the module) into its own:
+a lane's gate pin sees the enable of ``gather`` and the lane's, an
+add-compare-select gate those of ``decoder``, ``viterbi`` and its own. The
+gate then passes exactly the edges that the nested gates of the same
+enables would, and the clock tree has one gate level under the free tree,
+as in release 1.1. An inner unit's enable is always contained in its
+parent's, so no gate closes over a unit that still has work. The table
+gives the combined enable, which is high in every cycle before an edge on
+which the unit must be clocked.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +291,16 @@ must be at its rest value whenever its gate is closed.
 Registered enables
 ~~~~~~~~~~~~~~~~~~
 
-A unit gate drives the whole clock tree of its unit, so its clock pin is
-reached about 600 ps before the unit's registers. An enable formed in
-logic from those registers would have only the rest of the cycle to
-settle. Each unit gate therefore takes its enable from one flop,
-``<group>_clock_enable_q``, clocked by the same clock as the gate (the
-free clock for the top-level gates, the gated clock of ``gather`` or
-``decoder`` for the inner ones). The gate's enable pin sees
-``<group>_clock_enable_q || reset``, so the path is one flop and one OR
-gate and needs no multicycle or false-path exception.
+A unit gate drives the clock tree of its unit's registers, so its clock
+pin is reached a subtree's delay before them. An enable formed in logic
+from those registers would have only the rest of the cycle to settle.
+Each unit gate therefore takes its enable from one flop,
+``<group>_clock_enable_q``, clocked by the unit's parent clock (the free
+clock for the top-level units, the gated clock of ``gather`` or
+``decoder`` for the inner ones). A top-level gate's enable pin sees
+``<group>_clock_enable_q || reset``, an inner one's the same ANDed with
+the parent's, so the path is one or two flops and two gates and needs no
+multicycle or false-path exception.
 
 The flop loads, one cycle ahead, the combined enable of the next cycle.
 Terms that come from other units are taken from their own next-state
@@ -420,8 +430,9 @@ read or written. ``ce_in`` keeps the access as well. The macro's clock pin
 is driven from the gate through a clock buffer of its own, because the
 gate alone cannot drive the pin. The read register loads through
 ``u_read_gate``, opened only in the cycle after a read, and holds the last
-word read otherwise. The survivor banks' gates hang on the clock of
-``decoder``, the tone and estimate banks' gates on the free clock.
+word read otherwise. The survivor banks' gates AND the enable of
+``decoder`` into theirs; the tone and estimate banks are outside the
+units. All of them take the free clock.
 
 Two more gates stop data registers outside any handshake. The hold
 register of ``tone_in`` (``u_tone_in.u_hold_gate``) loads only when a beat
@@ -543,18 +554,23 @@ The tree of ``clk`` is built from the port with BUFx4, BUFx8 and BUFx12
 buffers, with clock wires estimated on M5. Clock gates are sinks of the
 tree like registers, and the registers behind each gate get a subtree of
 their own, which the tree builder balances against the ungated leaves.
-The unit gates (``u_<group>_clock_gate``) are sized to ICGx5 before the
-tree is built, because each drives the root of its unit's subtree.
+Since no gate is behind another, every gate's clock pin is a leaf of the
+free tree. The unit gates (``u_<group>_clock_gate``) are sized to ICGx5
+before the tree is built, because each drives the root of its unit's
+subtree. A leaf cluster spans 30 um at most, so that no leaf net is too
+long for its driver.
 
 Every SRAM is clocked through its own clock gate (``u_macro_gate`` in its
 wrapper), enabled in the cycles that access it. An ICGx1 would drive the
 macro's 25 fF clock pin with about 210 ps of slew, so a BUFx12 sits
 between gate and pin, and both are placed beside the pin. The gate's
 clock pin is held back from the tree builder and joined to the built tree
-at the net above the leaf of the nearest register on the gate's own
-clock. The macro's edge therefore comes one gate and one buffer below
-that net, about one clock buffer's delay after the edge of its read
-register, which sits beside the macro behind its own read gate. A gate
+at the tap of the nearest register on the free clock: for a register
+behind a gate, the free net at that gate's clock pin (usually the
+macro's own read gate), otherwise the net above the register's leaf. The
+macro's edge therefore comes one gate and one buffer below that net,
+about one clock buffer's delay after the edge of its read register, which
+sits beside the macro behind its own read gate. A gate
 found in front of a macro's clock pin is treated so whatever its name,
 and any other gate is left to the tree builder.
 

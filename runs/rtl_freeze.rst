@@ -483,3 +483,53 @@ No synthesis, layout or timing run was made on ``64d2097``. The slack of
 the enable paths is therefore not measured, ``make gating_netlist`` has
 not run, and the second change of the trial (unit gates placed so that
 gated and free leaves balance) is still to come.
+
+One gate level
+~~~~~~~~~~~~~~
+
+Trial ``trial21`` (power record, Trial of the measures) showed that the
+nested gates made the clock tree twice as deep as the baseline's: a
+register inside ``viterbi`` sat behind the gates of ``decoder``,
+``viterbi`` and its own add-compare-select gate, and the tree builder
+delayed every free leaf to about 880 ps at SS to match (baseline 428 ps),
+with port skew at 105.7 ps against 50.9.
+
+At ``4803649`` no gate is behind another. ``gather``, ``decoder``,
+``viterbi``, ``acs_unit``, ``result_out``, ``softbit_rf`` and
+``sram_128x64`` take two more inputs, ``free_clk`` (the clock their
+``clk`` is gated from) and ``clk_enable`` (the enable pin of that gate),
+and every gate inside them takes ``free_clk`` and ANDs ``clk_enable`` into
+its own enable. A lane's gate therefore passes an edge when the enables of
+``gather`` and the lane were both high, exactly as the lane's gate behind
+``gather``'s did; the add-compare-select gates see those of ``decoder``,
+``viterbi`` and their own. The unit gates keep only the registers that
+have no gate of their own. The registers, their clocks' edges, the ports
+and the records are unchanged.
+
+The 316 ICG clock pins that were below the gates of ``gather`` (20),
+``decoder`` (227), ``viterbi`` (64) and ``result_out`` (5) are now on the
+free clock, so in idle the free clock reaches 206 flops and 495 ICG clock
+pins. At 1 uW a clock pin this costs about 0.04 mW in the search and
+0.31 mW in idle: ``python3 scripts/gate_activity.py`` on ``4803649``
+gives 19.915 mW saved in the search window and 25.074 mW in idle
+(against 19.95 and 25.38), the unit gates 1.386 and 2.955 mW. The clock
+buffers that no longer sit below a unit gate are not in these figures;
+the layout run measures them.
+
+.. list-table:: Checks on ``4803649``
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make bench`` (``signoff run ... --only lock,design,bench``)
+     - 16 of 16, ``bench_candidate_cycles`` 235.2,
+       ``bench_search_cycles`` 60,916
+   * - ``make gating``
+     - pass: 11 groups at rest while closed, the stream after 6,000 idle
+       cycles and the held last record exact
+   * - ``make gating_fails``
+     - each of the three planted faults fails for its own reason (the
+       copy of ``result_out`` with its valid outside the enable takes the
+       new ports)
+   * - ``make four_state``
+     - pass
