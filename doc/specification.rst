@@ -417,8 +417,13 @@ clock is:
    * - unit gates on the free clock, with their enable registers
      - 4
      - 4
+   * - gates inside ``gather``, ``decoder``, ``viterbi`` and
+       ``result_out`` (inner unit gates, storage gates, survivor bank
+       gates), closed with their unit
+     -
+     - 316
 
-That is 206 flops and 179 ICG clock pins. The flops behind the
+That is 206 flops and 495 ICG clock pins. The flops behind the
 configuration tables' own gates load only on a register write or a commit.
 
 Macro and read-register gates
