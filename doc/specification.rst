@@ -562,20 +562,18 @@ their own, which the tree builder balances against the ungated leaves.
 Since no gate is behind another, every gate's clock pin is a leaf of the
 free tree. The unit gates (``u_<group>_clock_gate``) are sized to ICGx5
 before the tree is built, because each drives the root of its unit's
-subtree. A leaf cluster spans 30 um at most, so that no leaf net is too
-long for its driver.
+subtree.
 
 Every SRAM is clocked through its own clock gate (``u_macro_gate`` in its
 wrapper), enabled in the cycles that access it. An ICGx1 would drive the
 macro's 25 fF clock pin with about 210 ps of slew, so a BUFx12 sits
 between gate and pin, and both are placed beside the pin. The gate's
 clock pin is held back from the tree builder and joined to the built tree
-at the tap of the nearest register on the free clock: for a register
-behind a gate, the free net at that gate's clock pin (usually the
-macro's own read gate), otherwise the net above the register's leaf. The
-macro's edge therefore comes one gate and one buffer below that net,
-about one clock buffer's delay after the edge of its read register, which
-sits beside the macro behind its own read gate. A gate
+at the leaf net of the free tree (one that drives only register and gate
+clock pins) with a sink nearest to the macro's clock pin, so that the
+gate adds only a short stub to that net. The macro's edge therefore comes one gate
+and one buffer below the free leaves, about as late as the registers
+behind the leaves' own gates, its read register among them. A gate
 found in front of a macro's clock pin is treated so whatever its name,
 and any other gate is left to the tree builder.
 
@@ -593,6 +591,12 @@ in it (buffers, clock gates and the SRAM buffers) whose loads see more
 than 48 ps at SS on placement estimates is sized up one step, and the
 step is repeated until no driver changes. The 12 ps between the two
 figures leaves room for the step from estimated to extracted parasitics.
+A leaf net (one that drives only register, gate and macro clock pins)
+that is still over 48 ps behind the largest buffer (BUFx16f) carries too
+much wire for one driver: its loads are split at the median along the
+longer side of their box, the half farther from the driver gets a second
+buffer of the same size beside the first, and the sizing runs again.
+Upper nets of the tree and clock gates are not split.
 
 Spare cells
 -----------

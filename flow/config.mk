@@ -67,9 +67,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-# Leaf clusters are kept within 30 um: the baseline's worst clock pin (61.5 ps at TT against 60) sat on a leaf net
-# 63 um wide behind a BUFx16f, which no sizing can help (runs/power.rst, Baseline).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 30 \
+# The tree builder chooses each net's cluster size and diameter itself. A fixed diameter of 30 um (run clean6) made
+# it take clusters of 30 sinks and left a 57 x 102 um leaf at 209.7 ps of slew; long leaves are split after the tree
+# instead (flow/post_cts.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 # Timing is repaired after the tree, in POST_CTS_TCL, once the port budgets have been measured against it.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -5,58 +5,48 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The register clock pins below a clock net, through the tree's buffers and through clock gates, each with its tap:
-# for a register on the free tree the net above its leaf buffer (or its own net where no buffer drives it), for a
-# register behind a gate the free net at that gate's clock pin. A macro clocked from the tap, through its own gate
-# and buffer, then trails the register by about one buffer's delay.
-proc register_leaves {net} {
+# The leaf nets of the free tree below a clock net: nets reached through the tree's buffers only whose loads are all
+# clock pins of registers or clock gates (the tree builder also hangs a few registers on its upper nets, which span
+# up to 150 um). Each comes with the pins of those sinks.
+proc free_leaf_nets {net} {
   set leaves {}
-  set pending [list [list $net ""]]
+  set pending [list $net]
   while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net gate_tap
+    set pending [lassign $pending net]
+    set sinks {}
+    set leaf 1
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
         continue
       }
       set inst [$load getInst]
       set master [$inst getMaster]
-      set name [$master getName]
-      if {[string match BUF* $name]} {
+      if {[string match BUF* [$master getName]]} {
+        set leaf 0
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] $gate_tap]
-        }
-      } elseif {[string match ICG* $name]} {
-        if {[[$load getMTerm] getName] ne "CLK"} {
-          continue
-        }
-        set output [$inst findITerm GCLK]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] [expr {$gate_tap eq "" ? $net : $gate_tap}]]
+          lappend pending [$output getNet]
         }
       } elseif {[$master isSequential] && ![$master isBlock]} {
-        if {$gate_tap ne ""} {
-          lappend leaves [list $load $gate_tap]
-        } else {
-          set tap $net
-          set leaf_driver [driver_of $net]
-          if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-            set tap [[[$leaf_driver getInst] findITerm A] getNet]
-          }
-          lappend leaves [list $load $tap]
-        }
+        lappend sinks $load
+      } else {
+        set leaf 0
       }
+    }
+    if {$leaf && [llength $sinks]} {
+      lappend leaves [list $net $sinks]
     }
   }
   return $leaves
 }
 
-# Each SRAM's gate takes its clock from the tap of the nearest register on the gate's own clock (above), so that the
-# macro's edge, one gate and one buffer below the tap, trails the neighbouring registers and its read register by
-# about one clock buffer's delay. The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which
-# alone would give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser
-# moves them out of its keep-out.
+# Each SRAM's gate takes its clock from the free leaf net with a sink nearest to the macro's clock pin, so that the
+# gate adds only a short stub to a net that is already there. The macro's edge comes one gate and one buffer below
+# the leaf's, about as late as the registers behind the leaf's own gates. (The nearest register's own tap, as in
+# the runs before clean6, could be a leaf net whose other sinks lay far away, and the macro gate's stub took it to
+# 117 ps of slew at SS.) The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which alone would
+# give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser moves them out of
+# its keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -68,18 +58,20 @@ foreach macro_clock $::macro_clocks {
 
   set best ""
   set best_distance inf
-  foreach leaf [register_leaves $source] {
-    lassign $leaf register_pin register_tap
-    lassign [pin_centre $register_pin] register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $register_pin
-      set tap $register_tap
+  foreach leaf [free_leaf_nets $source] {
+    lassign $leaf leaf_net sinks
+    foreach register_pin $sinks {
+      lassign [pin_centre $register_pin] register_x register_y
+      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $register_pin
+        set tap $leaf_net
+      }
     }
   }
   if {$best eq ""} {
-    utl::error FLW 927 "no register leaf below [$source getName] for [$gate getName]"
+    utl::error FLW 927 "no free leaf net below [$source getName] for [$gate getName]"
   }
   [$gate findITerm CLK] connect $tap
 
@@ -108,7 +100,7 @@ foreach macro_clock $::macro_clocks {
   $gate setLocation $gate_x $y
   $gate setPlacementStatus PLACED
   incr macro_index
-  utl::info FLW 928 "[[$macro_pin getInst] getName] clocked by [$gate getName] and [$buffer getName] from [$tap getName], above the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  utl::info FLW 928 "[[$macro_pin getInst] getName] clocked by [$gate getName] and [$buffer getName] from [$tap getName], the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # The SRAM gates and buffers are legalised before timing is read, so that hold repair at the SRAM inputs sees them
@@ -134,41 +126,140 @@ set clock_sizes {
   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }
-set clock_slew_target 48
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set driver_worst [dict create]
-  foreach net [clock_tree_nets {clk pclk}] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
+set ::clock_slew_target 48
+proc size_clock_drivers {clock_sizes} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set driver_worst [dict create]
+    foreach net [clock_tree_nets {clk pclk}] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
         continue
       }
-      set slew [get_property [sta_pin $load] slew_max]
-      if {[string is double -strict $slew] && (![dict exists $driver_worst $inst] || [dict get $driver_worst $inst] < $slew)} {
-        dict set driver_worst $inst $slew
+      set inst [$driver getInst]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set slew [get_property [sta_pin $load] slew_max]
+        if {[string is double -strict $slew] && (![dict exists $driver_worst $inst] || [dict get $driver_worst $inst] < $slew)} {
+          dict set driver_worst $inst $slew
+        }
       }
     }
-  }
-  set upsized 0
-  dict for {inst slew} $driver_worst {
-    foreach sizes $clock_sizes {
-      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$slew > $clock_slew_target && $size >= 0 && $size < [llength $sizes] - 1} {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
-        incr upsized
+    set upsized 0
+    dict for {inst slew} $driver_worst {
+      foreach sizes $clock_sizes {
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$slew > $::clock_slew_target && $size >= 0 && $size < [llength $sizes] - 1} {
+          $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+1]]
+          incr upsized
+        }
       }
     }
-  }
-  utl::info FLW 929 "pass $pass: $upsized of [dict size $driver_worst] clock drivers sized up for slew above $clock_slew_target ps at the slow corner"
-  estimate_parasitics -placement
-  if {!$upsized} {
-    break
+    utl::info FLW 929 "pass $pass: $upsized of [dict size $driver_worst] clock drivers sized up for slew above $::clock_slew_target ps at the slow corner"
+    estimate_parasitics -placement
+    if {!$upsized} {
+      break
+    }
   }
 }
+size_clock_drivers $clock_sizes
+
+# A leaf net (one that drives only clock pins of registers, gates and macros) that still sees more than the target
+# behind the largest buffer (BUFx16f) carries too much wire for one driver: the baseline's worst clock pin, 61.5 ps
+# at TT, sat on a leaf 63 um wide behind a BUFx16f. Its loads are split at the median along the longer side of their
+# box, and the half farther from the driver gets a second buffer of the same size, beside the first and driven from
+# the same net, so that each half's wire hangs on a driver of its own. The sizing then runs again for the added
+# input. Upper nets of the tree are left alone: splitting them too (18 nets in a tree-step trial on clean6's
+# placement) moved whole subtrees once the new buffers were legalised, and repair then left setup at -62.8 ps and
+# hold at -43.3 ps, against -0.6 and +4.7 ps with leaves only. A first version that put the new buffer at its
+# half's centre gave a 204.6 ps input slew where it hung far from a gate's output. Clock gates are not cloned: each
+# stays the one cell of its RTL instance.
+set split_index 0
+foreach net [clock_tree_nets {clk pclk}] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master getName] ne [lindex $clock_sizes 0 end]} {
+    continue
+  }
+  set loads {}
+  set worst 0
+  set leaf 1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set load_master [[$load getInst] getMaster]
+    if {!([$load_master isSequential] || [$load_master isBlock])} {
+      set leaf 0
+    }
+    lappend loads $load
+    set slew [get_property [sta_pin $load] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {!$leaf || $worst <= $::clock_slew_target || [llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex [pin_centre $load] 0}]
+  set ys [lmap load $loads {lindex [pin_centre $load] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap load $loads {list $load [lindex [pin_centre $load] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set driver_position [lindex [pin_centre [$inst findITerm Y]] $axis]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set low_centre [expr {[tcl::mathop::+ {*}[lmap item $low {lindex $item 1}]] / double([llength $low])}]
+  set high_centre [expr {[tcl::mathop::+ {*}[lmap item $high {lindex $item 1}]] / double([llength $high])}]
+  set far [expr {abs($low_centre - $driver_position) > abs($high_centre - $driver_position) ? $low : $high}]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_split_$split_index]
+  set far_net [odb::dbNet_create $block clknet_split_$split_index]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach item $far {
+    set load [lindex $item 0]
+    $load disconnect
+    $load connect $far_net
+  }
+  set location [$inst getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 930 "[$net getName]: [format %.1f $worst] ps behind [$inst getName], [llength $far] of [llength $loads] loads moved to [$buffer getName]"
+  incr split_index
+}
+utl::info FLW 931 "$split_index clock leaf nets split"
+if {$split_index} {
+  estimate_parasitics -placement
+  size_clock_drivers $clock_sizes
+}
+
+# the twenty worst clock pins at the slow corner on placement estimates, with their drivers
+set clock_pins {}
+foreach net [clock_tree_nets {clk pclk}] {
+  set driver [driver_of $net]
+  set driver_name [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set slew [get_property [sta_pin $load] slew_max]
+      if {[string is double -strict $slew]} {
+        lappend clock_pins [list $slew "[[$load getInst] getName]/[[$load getMTerm] getName]" [$net getName] $driver_name]
+      }
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/4_cts_clock_slew.rpt w]
+foreach item [lrange [lsort -real -decreasing -index 0 $clock_pins] 0 19] {
+  lassign $item slew pin net driver_name
+  puts $report [format "%7.1f ps  %s  net %s  driver %s" $slew $pin $net $driver_name]
+}
+close $report
 stage_report 4_cts_built
 
 # setup and hold at both corners
