@@ -569,11 +569,11 @@ wrapper), enabled in the cycles that access it. An ICGx1 would drive the
 macro's 25 fF clock pin with about 210 ps of slew, so a BUFx12 sits
 between gate and pin, and both are placed beside the pin. The gate's
 clock pin is held back from the tree builder and joined to the built tree
-at the leaf net of the free tree (one that drives only register and gate
-clock pins) with a sink nearest to the macro's clock pin, so that the
-gate adds only a short stub to that net. The macro's edge therefore comes one gate
-and one buffer below the free leaves, about as late as the registers
-behind the leaves' own gates, its read register among them. A gate
+at the net of the free tree (below the root through buffers only) with a
+register or gate clock pin nearest to the macro's clock pin, so that the
+gate adds only a short stub to a net that is already there. The macro's
+edge therefore comes one gate and one buffer below that net, with the
+registers behind the neighbouring gates, its read register among them. A gate
 found in front of a macro's clock pin is treated so whatever its name,
 and any other gate is left to the tree builder.
 
@@ -596,7 +596,9 @@ that is still over 48 ps behind the largest buffer (BUFx16f) carries too
 much wire for one driver: its loads are split at the median along the
 longer side of their box, the half farther from the driver gets a second
 buffer of the same size beside the first, and the sizing runs again.
-Upper nets of the tree and clock gates are not split.
+Upper nets of the tree and clock gates are not split. Scan inputs that
+hold repair leaves under the flow's margin take a delay cell after the
+tree and after global route, as port and SRAM inputs do.
 
 Spare cells
 -----------

@@ -88,3 +88,19 @@ proc hold_cells_at_macros {target setup_floor prefix} {
   hold_cells_at_ends [find_timing_paths -path_delay min -to $pins -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $target] $target $setup_floor $prefix "SRAM inputs"
 }
+
+# Scan inputs alike. A shift step between registers behind different clock gates sees the skew between their
+# subtrees (45 ps at FF in a tree-step trial on clean6's placement), and repair_timing can stall on one such SI pin
+# for all its passes (RSZ-0064 at -53.8 ps), leaving the rest of the block short. A shift path leaves its flop's QN
+# straight for the next flop's SI, so it has most of the cycle's setup slack to give.
+proc hold_cells_at_scan_inputs {target setup_floor prefix} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+      lappend pins [sta::find_pin "[$inst getName]/SI"]
+    }
+  }
+  hold_cells_at_ends [find_timing_paths -path_delay min -to $pins -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target] $target $setup_floor $prefix "scan inputs"
+}

@@ -5,16 +5,15 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The leaf nets of the free tree below a clock net: nets reached through the tree's buffers only whose loads are all
-# clock pins of registers or clock gates (the tree builder also hangs a few registers on its upper nets, which span
-# up to 150 um). Each comes with the pins of those sinks.
+# The nets of the free tree below a clock net (reached through the tree's buffers only) that drive at least one
+# clock pin of a register or a clock gate, each with the pins of those sinks. The tree builder hangs some registers
+# on its upper nets too, so a net here need not be a leaf.
 proc free_leaf_nets {net} {
   set leaves {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     set sinks {}
-    set leaf 1
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} {
         continue
@@ -22,31 +21,31 @@ proc free_leaf_nets {net} {
       set inst [$load getInst]
       set master [$inst getMaster]
       if {[string match BUF* [$master getName]]} {
-        set leaf 0
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
       } elseif {[$master isSequential] && ![$master isBlock]} {
         lappend sinks $load
-      } else {
-        set leaf 0
       }
     }
-    if {$leaf && [llength $sinks]} {
+    if {[llength $sinks]} {
       lappend leaves [list $net $sinks]
     }
   }
   return $leaves
 }
 
-# Each SRAM's gate takes its clock from the free leaf net with a sink nearest to the macro's clock pin, so that the
-# gate adds only a short stub to a net that is already there. The macro's edge comes one gate and one buffer below
-# the leaf's, about as late as the registers behind the leaf's own gates. (The nearest register's own tap, as in
-# the runs before clean6, could be a leaf net whose other sinks lay far away, and the macro gate's stub took it to
-# 117 ps of slew at SS.) The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which alone would
-# give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser moves them out of
-# its keep-out.
+# Each SRAM's gate takes its clock from the net above (free_leaf_nets) with a sink nearest to the macro's clock
+# pin, so that the gate adds only a short stub to a net that is already there, and the macro's edge comes one gate
+# and one buffer below that net. Of three choices tried in tree-step trials on clean6's placement (every trial from
+# the same placement, the flow otherwise as committed), this one closed: setup -0.6 ps and hold +4.7 ps after
+# repair, the same at 3 and 12 threads. The nearest register's own tap (the net above its leaf, or the free net at
+# its gate's clock pin, as in run clean6) put two macro gates on a root leaf at 117 ps of slew; the nearest net that
+# drives only register and gate clock pins clocked two tone banks later, and hold repair then stalled (-56.4 ps at
+# a macro's ce_in, setup -62.8 ps). The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which alone
+# would give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser moves them
+# out of its keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -71,7 +70,7 @@ foreach macro_clock $::macro_clocks {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 927 "no free leaf net below [$source getName] for [$gate getName]"
+    utl::error FLW 927 "no free net with a register or gate sink below [$source getName] for [$gate getName]"
   }
   [$gate findITerm CLK] connect $tap
 
@@ -100,7 +99,7 @@ foreach macro_clock $::macro_clocks {
   $gate setLocation $gate_x $y
   $gate setPlacementStatus PLACED
   incr macro_index
-  utl::info FLW 928 "[[$macro_pin getInst] getName] clocked by [$gate getName] and [$buffer getName] from [$tap getName], the leaf of [[$best getInst] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+  utl::info FLW 928 "[[$macro_pin getInst] getName] clocked by [$gate getName] and [$buffer getName] from [$tap getName], a net of [[$best getInst] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 
 # The SRAM gates and buffers are legalised before timing is read, so that hold repair at the SRAM inputs sees them
@@ -167,14 +166,13 @@ size_clock_drivers $clock_sizes
 
 # A leaf net (one that drives only clock pins of registers, gates and macros) that still sees more than the target
 # behind the largest buffer (BUFx16f) carries too much wire for one driver: the baseline's worst clock pin, 61.5 ps
-# at TT, sat on a leaf 63 um wide behind a BUFx16f. Its loads are split at the median along the longer side of their
-# box, and the half farther from the driver gets a second buffer of the same size, beside the first and driven from
-# the same net, so that each half's wire hangs on a driver of its own. The sizing then runs again for the added
-# input. Upper nets of the tree are left alone: splitting them too (18 nets in a tree-step trial on clean6's
-# placement) moved whole subtrees once the new buffers were legalised, and repair then left setup at -62.8 ps and
-# hold at -43.3 ps, against -0.6 and +4.7 ps with leaves only. A first version that put the new buffer at its
-# half's centre gave a 204.6 ps input slew where it hung far from a gate's output. Clock gates are not cloned: each
-# stays the one cell of its RTL instance.
+# at TT, sat on a leaf 63 um wide behind a BUFx16f. Its loads are split at the median along the longer side of
+# their box, and the half farther from the driver gets a second buffer of the same size, beside the first and driven
+# from the same net, so that each half's wire hangs on a driver of its own. The sizing then runs again for the added
+# input. A first version that put the new buffer at its half's centre gave a 204.6 ps input slew where it hung far
+# from a gate's output. Splitting upper nets as well was tried only with a macro tap that did not close (above), so
+# its own effect is not known; only leaves are split. Clock gates are not cloned: each stays the one cell of its
+# RTL instance.
 set split_index 0
 foreach net [clock_tree_nets {clk pclk}] {
   set driver [driver_of $net]
@@ -269,6 +267,7 @@ repair_timing_helper
 source [file join [file dirname [info script]] hold_cells.tcl]
 hold_cells_at_ports $::env(HOLD_SLACK_MARGIN) 30 port
 hold_cells_at_macros $::env(HOLD_SLACK_MARGIN) 30 macro
+hold_cells_at_scan_inputs $::env(HOLD_SLACK_MARGIN) 30 scan
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 global_route -start_incremental
 hold_cells_at_ports $::env(HOLD_SLACK_MARGIN) 30 route_port
 hold_cells_at_macros $::env(HOLD_SLACK_MARGIN) 30 route_macro
+hold_cells_at_scan_inputs $::env(HOLD_SLACK_MARGIN) 30 route_scan
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
