@@ -215,3 +215,114 @@ repair, and port skew 77.2 ps at SS (39.4 at FF), against -49.6 ps,
 -20.7 ps and 105.7 ps with ICGx1. A stronger unit gate shortens its
 subtree, but does not by itself bring the tree back to the baseline's
 depth.
+
+One gate level
+~~~~~~~~~~~~~~
+
+At ``4803649`` every gate inside a unit takes the free clock with its
+unit's enable ANDed into its own (``runs/rtl_freeze.rst``, One gate
+level), so no register is behind more than one gate. Run ``clean6``, a
+clean-checkout ``make signoff FLOW_CORES=12`` of that commit, showed the
+tree back at the baseline's depth:
+
+.. list-table:: Tree step and global route, SS and FF on estimates
+   :header-rows: 1
+
+   * - figure
+     - ``trial21`` (``64d2097``), tree step
+     - ``clean6`` (``4803649``), tree step
+     - ``clean6``, global route
+   * - setup before repair
+     - -333.1 ps
+     - -268.4 ps
+     -
+   * - setup after repair
+     - -49.6 ps
+     - -0.2 ps
+     - -0.1 ps
+   * - hold at FF after repair
+     - -20.7 ps
+     - +4.3 ps
+     - +4.9 ps
+   * - port skew at SS (limit 50.9)
+     - 105.7 ps
+     - 30.7 ps
+     - 22.7 ps
+   * - worst clock pin slew at SS
+     - 140.4 ps
+     - 209.7 ps
+     - 169.2 ps
+
+The slew came from a change made with the gate level: a fixed cluster
+diameter of 30 um (``-sink_clustering_max_diameter``), meant to shorten
+the baseline's 63 um leaf. It turns off the tree builder's own choice of
+cluster size, which then took clusters of up to 30 sinks, and left a
+leaf 57 x 102 um wide under a configuration table's gate. ``clean6`` was
+stopped at the start of detailed route and the option removed.
+
+Tree-step trials then ran from ``clean6``'s placement (its ``3_place``
+database, each trial in a build folder of its own, ``do-cts`` with the
+flow files of the working tree), to choose where a macro gate joins the
+tree and how a leaf that is too long for a BUFx16f is split:
+
+.. list-table:: Tree-step trials on ``clean6``'s placement, after repair
+   :header-rows: 1
+
+   * - trial
+     - macro gate's tap
+     - long clock nets
+     - setup SS
+     - hold FF
+     - worst clock slew SS
+   * - A
+     - nearest register's tap (as ``clean6``)
+     - any net split, new buffer at its half's centre
+     - -5.0 ps
+     - -1.1 ps
+     - 204.6 ps (input of a new buffer)
+   * - B
+     - nearest free net with a register or gate sink
+     - leaves split, new buffer beside the first
+     - -0.6 ps
+     - +4.7 ps
+     - 96.4 ps (a leaf buffer's input on an upper net)
+   * - C
+     - nearest free net with only register and gate sinks
+     - leaves split, beside
+     - -62.8 ps
+     - -44.3 ps
+     - 93.7 ps
+   * - D
+     - as C
+     - any net split, beside
+     - -62.8 ps
+     - -43.3 ps
+     - 84.2 ps
+   * - E
+     - as A
+     - leaves split, beside
+     - -62.8 ps
+     - -40.7 ps
+     - 117.4 ps (a macro gate's clock pin)
+   * - F
+     - as B, 12 threads instead of 3
+     - as B
+     - -0.6 ps
+     - +4.7 ps
+     - 96.4 ps
+
+Port skew stayed between 21.8 and 23.9 ps at SS in every trial. In C, D
+and E hold repair stalled on one endpoint for all its passes (RSZ-0064:
+a tone bank's ``ce_in`` at -56.4 ps in C, a configuration table's scan
+input at -53.8 ps in E) and left hold short across the block, with
+setup at -62.8 ps on ``u_config/reg_read_data``. In C two tone banks'
+macro gates hung on a deep leaf, which clocked them later; in E two
+macro gates' stubs took a root leaf to 117.4 ps. B repeats exactly at
+another thread count (F), and is what ``9eb51d2`` commits, with a
+delay cell for every scan input that hold repair leaves under the
+flow's margin (``flow/hold_cells.tcl``), after the tree and after global
+route. The pins over 48 ps in B are the clock port's own net (114.9 ps,
+set by the port's driving cell), leaf buffers' inputs on the tree
+builder's upper nets and about ten register clock pins on upper nets
+(up to 87.0 ps on a configuration table register), which the post-tree
+sizing cannot help since their drivers are BUFx16f already.
