@@ -38,14 +38,11 @@ proc free_leaf_nets {net} {
 
 # Each SRAM's gate takes its clock from the net above (free_leaf_nets) with a sink nearest to the macro's clock
 # pin, so that the gate adds only a short stub to a net that is already there, and the macro's edge comes one gate
-# and one buffer below that net. Of three choices tried in tree-step trials on clean6's placement (every trial from
-# the same placement, the flow otherwise as committed), this one closed: setup -0.6 ps and hold +4.7 ps after
-# repair, the same at 3 and 12 threads. The nearest register's own tap (the net above its leaf, or the free net at
-# its gate's clock pin, as in run clean6) put two macro gates on a root leaf at 117 ps of slew; the nearest net that
-# drives only register and gate clock pins clocked two tone banks later, and hold repair then stalled (-56.4 ps at
-# a macro's ce_in, setup -62.8 ps). The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which alone
-# would give it about 210 ps of slew. Gate and buffer go beside the macro's clock pin, and the legaliser moves them
-# out of its keep-out.
+# and one buffer below that net. In tree-step trials on clean6's placement this choice closed: setup -0.6 ps and
+# hold +4.7 ps after repair, the same at 3 and 12 threads. The nearest register's own tap (the net above its leaf,
+# or the free net at its gate's clock pin, as in run clean6) put two macro gates on a root leaf at 117 ps of slew.
+# The macro's 25 fF clock pin gets a BUFx12 of its own behind the gate, which alone would give it about 210 ps of
+# slew. Gate and buffer go beside the macro's clock pin, and the legaliser moves them out of its keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -170,8 +167,8 @@ size_clock_drivers $clock_sizes
 # their box, and the half farther from the driver gets a second buffer of the same size, beside the first and driven
 # from the same net, so that each half's wire hangs on a driver of its own. The sizing then runs again for the added
 # input. A first version that put the new buffer at its half's centre gave a 204.6 ps input slew where it hung far
-# from a gate's output. Splitting upper nets as well was tried only with a macro tap that did not close (above), so
-# its own effect is not known; only leaves are split. Clock gates are not cloned: each stays the one cell of its
+# from a gate's output. Splitting upper nets as well was tried only in trials whose repair was upset by slew
+# queries (below), so its own effect is not known; only leaves are split. Clock gates are not cloned: each stays the one cell of its
 # RTL instance.
 set split_index 0
 foreach net [clock_tree_nets {clk pclk}] {
@@ -238,26 +235,6 @@ if {$split_index} {
   size_clock_drivers $clock_sizes
 }
 
-# the twenty worst clock pins at the slow corner on placement estimates, with their drivers
-set clock_pins {}
-foreach net [clock_tree_nets {clk pclk}] {
-  set driver [driver_of $net]
-  set driver_name [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      set slew [get_property [sta_pin $load] slew_max]
-      if {[string is double -strict $slew]} {
-        lappend clock_pins [list $slew "[[$load getInst] getName]/[[$load getMTerm] getName]" [$net getName] $driver_name]
-      }
-    }
-  }
-}
-set report [open $::env(REPORTS_DIR)/4_cts_clock_slew.rpt w]
-foreach item [lrange [lsort -real -decreasing -index 0 $clock_pins] 0 19] {
-  lassign $item slew pin net driver_name
-  puts $report [format "%7.1f ps  %s  net %s  driver %s" $slew $pin $net $driver_name]
-}
-close $report
 stage_report 4_cts_built
 
 # setup and hold at both corners
@@ -303,4 +280,27 @@ foreach macro_clock $::macro_clocks {
 }
 puts $report ""
 puts $report "clock arrival in ps: late at the slow corner, early at the fast corner; read is the mean over the read register's clock pins"
+close $report
+
+# the twenty worst clock pins at the slow corner on placement estimates, with their drivers. This runs last: placed
+# between the tree's sizing and repair_timing, these slew queries changed what repair found (in tree-step trials on
+# clean6's placement, setup -62.8 ps and a stalled hold repair with them, -0.6 and +4.7 ps without).
+set clock_pins {}
+foreach net [clock_tree_nets {clk pclk}] {
+  set driver [driver_of $net]
+  set driver_name [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      set slew [get_property [sta_pin $load] slew_max]
+      if {[string is double -strict $slew]} {
+        lappend clock_pins [list $slew "[[$load getInst] getName]/[[$load getMTerm] getName]" [$net getName] $driver_name]
+      }
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/4_cts_clock_slew.rpt w]
+foreach item [lrange [lsort -real -decreasing -index 0 $clock_pins] 0 19] {
+  lassign $item slew pin net driver_name
+  puts $report [format "%7.1f ps  %s  net %s  driver %s" $slew $pin $net $driver_name]
+}
 close $report

@@ -315,14 +315,27 @@ Port skew stayed between 21.8 and 23.9 ps at SS in every trial. In C, D
 and E hold repair stalled on one endpoint for all its passes (RSZ-0064:
 a tone bank's ``ce_in`` at -56.4 ps in C, a configuration table's scan
 input at -53.8 ps in E) and left hold short across the block, with
-setup at -62.8 ps on ``u_config/reg_read_data``. In C two tone banks'
-macro gates hung on a deep leaf, which clocked them later; in E two
-macro gates' stubs took a root leaf to 117.4 ps. B repeats exactly at
-another thread count (F), and is what ``9eb51d2`` commits, with a
-delay cell for every scan input that hold repair leaves under the
-flow's margin (``flow/hold_cells.tcl``), after the tree and after global
-route. The pins over 48 ps in B are the clock port's own net (114.9 ps,
-set by the port's driving cell), leaf buffers' inputs on the tree
-builder's upper nets and about ten register clock pins on upper nets
-(up to 87.0 ps on a configuration table register), which the post-tree
-sizing cannot help since their drivers are BUFx16f already.
+setup at -62.8 ps on ``u_config/reg_read_data``. B repeats exactly at
+another thread count (F), and ``9eb51d2`` committed it, with a delay
+cell for every scan input that hold repair leaves under the flow's margin
+(``flow/hold_cells.tcl``), after the tree and after global route, and a
+report of the twenty worst clock pins after the tree's sizing.
+
+Trial G, that commit from the same placement, stalled like C, D and E
+(setup -62.8 ps, hold repair stopped at -69.7 ps on an estimate bank's
+``wd_in[3]``; 678 scan inputs then took a delay cell). The one thing
+that C, D, E and G share and B and F lack is that report: its slew
+queries on every clock pin, placed between the sizing and
+``repair_timing``, change what the repair finds, though they change no
+cell. It now runs at the end of the tree step. So the failures of C, D
+and E say nothing about their taps and splits, except for E's 117.4 ps
+at a macro gate, which is a slew of the net itself; ``clean6``'s tap is
+not used for that reason. Run ``clean8`` of ``9eb51d2`` was stopped in
+placement.
+
+The pins over 48 ps after the sizing (report of trial C, the same tree
+but for the macro taps) are the clock port's own net (114.9 ps, set by
+the port's driving cell), leaf buffers' inputs on the tree builder's
+upper nets and about ten register clock pins on upper nets (up to
+87.0 ps on a configuration table register), which the post-tree sizing
+cannot help since their drivers are BUFx16f already.
