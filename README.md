@@ -166,10 +166,13 @@ Release 2.0, done so far (figures from the runs named, records in
   each read register loaded only after a read, eleven unit gates named by
   instance path with enables that cover children, handshakes and pulse
   outputs (DR21 to DR23), a gate on `tone_in`'s hold register and on the
-  lane inputs. Estimated savings 19.95 mW in the search and 25.38 mW in
-  idle (clock pins only), so about 39.5 and 28.0 mW from the baseline.
-  The specification has a power management chapter; the review table has
-  DR20 to DR24.
+  lane inputs; each unit enable registered a cycle early (`64d2097`); and
+  one gate level (`4803649`): every gate inside a unit takes the free
+  clock with its unit's enable ANDed into its own, so no register is
+  behind two gates and the tree is as shallow as the baseline's.
+  Estimated savings 19.92 mW in the search and 25.07 mW in idle (clock
+  pins only, `scripts/gate_activity.py`). The specification has a power
+  management chapter; the review table has DR20 to DR24.
 - The own gating bench (`make gating`, in CI; `gating_netlist` on the
   final netlist in `make signoff`): a stream after 6,000 idle cycles taken
   from its first beat and decoded exactly, every listed valid, last or
@@ -178,45 +181,39 @@ Release 2.0, done so far (figures from the runs named, records in
   once. `make gating_fails` fails it on three planted faults. The
   four-state check passes on the new RTL.
 - Flow: the tree scripts keep each macro gate in the clock path and drive
-  the macro pin through its own BUFx12 beside it; clock-driver sizing
-  covers gate outputs; macro inputs get hold delay cells where repair
-  stops short; 102 spare groups (918 LVT cells and 204 tie cells, 1.05%)
-  placed after global placement and fixed; the flow check covers both.
+  the macro pin through its own BUFx12 beside it, hung on the nearest free
+  net with a register or gate sink; clock-driver sizing covers gate
+  outputs, and a leaf net still over the target behind a BUFx16f is split
+  between two; macro, port and scan inputs get hold delay cells where
+  repair stops short; 102 spare groups (918 LVT cells and 204 tie cells,
+  1.05%) placed after global placement and fixed; the flow check covers
+  the macro clock path and the spares. The choices come from tree-step
+  trials on run `clean6`'s placement (`runs/power.rst`, One gate level).
+- Mutants: 26 of 30 over all modules (bar 26) and 20 of 20 in control
+  logic on the RTL with one gate level (CI run on `72dfc42`), so
+  `tb/pending` is empty.
 
 Release 2.0, open:
 
-- The clock tree does not close with the unit gates (`runs/power.rst`,
-  Trial of the measures). In run `trial20` of `8283fbf` a unit gate's
-  clock pin arrived about 637 ps before its leaves at SS and its
-  combinational enable missed setup by 429.1 ps before repair (-65.0 ps
-  at global route, hold -24.0 ps at FF, port skew 97.5 ps against 50.9).
-  The enables are now registered a cycle earlier (`64d2097`,
-  `runs/rtl_freeze.rst`). Run `trial21` of that commit through the tree
-  step: setup -333.1 ps before repair and -49.6 ps after, hold -20.7 ps,
-  port skew 105.7 ps; at global route -36.6 ps and -23.1 ps. Unit gates
-  sized to ICGx5 gave -26.3 ps and -12.6 ps at the tree step, and the
-  tree step now sizes them so (`flow/cts.tcl`). The tree
-  builder balances free and gated leaves
-  only by delaying every leaf to about 880 ps at SS (the baseline's mean
-  is 428 ps) and leaves `u_gather` 110 ps early. Next: one ICG level
-  under the free tree (unit enables ANDed into the inner gates' enables
-  instead of nested gates), the macro gates' clock pins in the post-tree
-  sizing (123.7 ps of slew at an estimate bank's gate), then the tone
-  input budget. Until then release 2.0 cannot close
-  timing, and no sign-off power figure of the measures exists.
-- Mutants: 25 of 30 over all modules against a bar of 26
-  (`tb/pending`). Two survivors clock an idle SRAM through its macro
-  gate and one makes an unused read in reset; sign-off sets such mutants
-  aside as a RAM's pins while idle, but its analysis does not finish on
-  this design. None changes a port.
-- The baseline also missed clock slew at TT (61.5 ps on a result slot,
-  limit 60) and data slew at FF (0.3254 ns on one 80-load net in
-  `u_gather`, which the flow repairs at SS only); both need a flow change
-  before 2.0's run.
-- Not started: the clean-checkout `make signoff` of 2.0, its release run
-  and hand-off, the 2.0 figures in `doc/integration.rst`, and `record`
-  rows of both configurations. The flow check's fail demonstrations are
-  not in CI.
+- The clean-checkout `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`
+  of `4bb2e0f` (run `clean9`) is running; no sign-off figure of release
+  2.0 exists yet. At its tree step it reads setup -0.6 ps and hold +4.7 ps
+  after repair, port skew 23.9 ps at SS; at global route -0.4 ps, +5.0 ps
+  and 24.3 ps, with no overflow (919,423 um). The nested unit gates had
+  missed by -49.6 ps and -20.7 ps with port skew 105.7 ps at the tree step
+  (run `trial21`); the history is in `runs/power.rst` (Trial of the
+  measures, One gate level). Later commits change records, documents and
+  `tb/pending` only.
+- The power targets (43.0 mW search, 22.6 mW idle) are unmeasured on
+  release 2.0; the estimates from the baseline are about 39.5 and 28.0 mW,
+  the idle one without the clock tree below closed gates.
+- On placement estimates at SS about ten register clock pins on the tree
+  builder's upper nets read 75 to 87 ps behind BUFx16f drivers, which the
+  post-tree sizing cannot help; sign-off judges clock slew at TT (60 ps),
+  where release 1.1's worst was 57.3 ps and the baseline's 61.5 ps.
+- Not yet done: the release run and hand-off of 2.0, the 2.0 figures in
+  `doc/integration.rst`. The flow check's fail demonstrations are not in
+  CI.
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the RTL at full size, frozen, the self-checking testbench, mutants and
