@@ -85,6 +85,7 @@ def read_netlist(text):
     instance_pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
     gates = {}
     registers = {}
+    unconnected = []
     for match in instance_pattern.finditer(text):
         cell, instance, pins = match.group(1), match.group(2).lstrip("\\"), match.group(3)
         if cell.startswith("ICG"):
@@ -95,8 +96,13 @@ def read_netlist(text):
                 name = re.sub(r"_reg(\[\d+\])?$", r"\1", name)
             pin = "QN" if re.search(r"\.QN\s*\(", pins) else "Q" if re.search(r"\.Q\s*\(", pins) else None
             if pin is None:
-                raise CheckError(f"register {instance} ({cell}) has neither Q nor QN")
+                # a register whose output drives nothing (a spare cell of the flow) can stand for no RTL output;
+                # one that a group names is then missing below and fails there
+                unconnected.append(instance)
+                continue
             registers.setdefault(name.replace("/", "."), []).append((instance, pin))
+    if unconnected:
+        print(f"note: {len(unconnected)} registers drive nothing and are not read, first {unconnected[0]}")
     return gates, registers
 
 
