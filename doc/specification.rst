@@ -591,12 +591,12 @@ in it (buffers, clock gates and the SRAM buffers) whose loads see more
 than 48 ps at SS on placement estimates is sized up one step, and the
 step is repeated until no driver changes. The 12 ps between the two
 figures leaves room for the step from estimated to extracted parasitics.
-A leaf net (one that drives only register, gate and macro clock pins)
-that is still over 48 ps behind the largest buffer (BUFx16f) carries too
-much wire for one driver: its loads are split at the median along the
-longer side of their box, the half farther from the driver gets a second
-buffer of the same size beside the first, and the sizing runs again.
-Upper nets of the tree and clock gates are not split. Scan inputs that
+A clock net on which a register, gate or macro clock pin is still over
+48 ps behind the largest buffer (BUFx16f) carries too much wire for one
+driver: its loads are split at the median along the longer side of their
+box, the half farther from the driver gets a second buffer of the same
+size at that half's centre, and the sizing runs again. Clock gates are
+not split. Scan inputs that
 hold repair leaves under the flow's margin take a delay cell after the
 tree and after global route, as port and SRAM inputs do.
 

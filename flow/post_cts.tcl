@@ -161,15 +161,17 @@ proc size_clock_drivers {clock_sizes} {
 }
 size_clock_drivers $clock_sizes
 
-# A leaf net (one that drives only clock pins of registers, gates and macros) that still sees more than the target
-# behind the largest buffer (BUFx16f) carries too much wire for one driver: the baseline's worst clock pin, 61.5 ps
-# at TT, sat on a leaf 63 um wide behind a BUFx16f. Its loads are split at the median along the longer side of
-# their box, and the half farther from the driver gets a second buffer of the same size, beside the first and driven
-# from the same net, so that each half's wire hangs on a driver of its own. The sizing then runs again for the added
-# input. A first version that put the new buffer at its half's centre gave a 204.6 ps input slew where it hung far
-# from a gate's output. Splitting upper nets as well was tried only in trials whose repair was upset by slew
-# queries (below), so its own effect is not known; only leaves are split. Clock gates are not cloned: each stays the one cell of its
-# RTL instance.
+# A clock net on which a register's, gate's or macro's clock pin still sees more than the target behind the largest
+# buffer (BUFx16f) carries too much wire for one driver. Its loads are split at the median along the longer side of
+# their box, and the half farther from the driver gets a second buffer of the same size, driven from the same net
+# and placed at that half's centre, so that the far pins hang on a short net of their own. The sizing then runs
+# again for the added input. In run clean9, which split only leaf nets and put the new buffer beside the first, the
+# upper nets of the tree were left alone and five register clock pins on them reached 66.7 ps at TT against 60
+# (87.0 ps at SS on placement estimates, u_config/active_table[0].value[808]). In tree-step trials on the same
+# placement, splitting every such net with the new buffer beside the first left 79.0 ps at SS, and with the new
+# buffer at its half's centre 71.7 ps, with setup -0.6 ps and hold +4.3 ps after repair either way. Sign-off's clock
+# slew counts register clock pins; a new buffer's own input, on the long net to its half, reached 60 ps at SS in
+# that trial. Clock gates are not cloned: each stays the one cell of its RTL instance.
 set split_index 0
 foreach net [clock_tree_nets {clk pclk}] {
   set driver [driver_of $net]
@@ -183,22 +185,21 @@ foreach net [clock_tree_nets {clk pclk}] {
   }
   set loads {}
   set worst 0
-  set leaf 1
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
+    lappend loads $load
     set load_master [[$load getInst] getMaster]
     if {!([$load_master isSequential] || [$load_master isBlock])} {
-      set leaf 0
+      continue
     }
-    lappend loads $load
     set slew [get_property [sta_pin $load] slew_max]
     if {[string is double -strict $slew] && $slew > $worst} {
       set worst $slew
     }
   }
-  if {!$leaf || $worst <= $::clock_slew_target || [llength $loads] < 2} {
+  if {$worst <= $::clock_slew_target || [llength $loads] < 2} {
     continue
   }
   set xs [lmap load $loads {lindex [pin_centre $load] 0}]
@@ -223,13 +224,19 @@ foreach net [clock_tree_nets {clk pclk}] {
     $load disconnect
     $load connect $far_net
   }
-  set location [$inst getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    lassign [pin_centre [lindex $item 0]] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  $buffer setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 930 "[$net getName]: [format %.1f $worst] ps behind [$inst getName], [llength $far] of [llength $loads] loads moved to [$buffer getName]"
   incr split_index
 }
-utl::info FLW 931 "$split_index clock leaf nets split"
+utl::info FLW 931 "$split_index clock nets split"
 if {$split_index} {
   estimate_parasitics -placement
   size_clock_drivers $clock_sizes
