@@ -339,3 +339,172 @@ the port's driving cell), leaf buffers' inputs on the tree builder's
 upper nets and about ten register clock pins on upper nets (up to
 87.0 ps on a configuration table register), which the post-tree sizing
 cannot help since their drivers are BUFx16f already.
+
+Release run ``clean9``
+----------------------
+
+Run ``clean9`` is one clean-checkout ``make signoff FLOW_CORES=12
+SIGNOFF_ARGS=--record`` of ``4bb2e0f`` (05:08 to 08:4x, the checkout
+untouched and no stage by hand; detailed route 6,414 s, 7 passes, 0
+markers). Both configurations end SIGNOFF FAIL on one check, ``clocks``:
+five register clock pins see 66.741 ps of slew at TT against 60
+(``u_config/active_table[0].value[808]`` the worst, on an upper net of
+the tree driven by a BUFx16f). Every other check passes, the power goals
+included, and ``record`` wrote its rows (not compared, as ``--record``
+does). The project's own checks in the same make: ``scan_shift`` (9
+chains, 12,887 flops), ``four_state``, ``slvt_share`` (22.19%) and
+``utilization`` (45.76% at floorplan, 48.70% final) pass;
+``gating_netlist`` failed on a fault of the check itself (the flow's
+spare flops drive nothing, and the netlist names ``gold_seq``'s flag
+after its port ``busy``). Fixed at ``515be84``, it passes on ``clean9``'s
+final netlist (11 groups, the stream after 6,000 idle cycles and the held
+record exact), run from that commit after the make. So release 2.0 is not
+signed off by this run.
+
+.. list-table:: Release 2.0 against the baseline
+   :header-rows: 1
+
+   * - figure
+     - baseline (``3509feb``)
+     - release 2.0 (``clean9``, ``4bb2e0f``)
+     - target
+   * - ``power_mw``, search window
+     - 59.452 mW
+     - 35.794 mW
+     - at most 43.0
+   * - ``power_mw``, idle window
+     - 53.386 mW
+     - 21.536 mW
+     - at most 22.6
+   * - energy a subframe (search 61.967 us, idle 938.033 us)
+     - 53.76 uJ
+     - 22.42 uJ
+     -
+   * - the same without the fixed macro power
+     - 37.16 uJ
+     - 5.82 uJ
+     -
+   * - setup, func, SS
+     - +15.5 ps
+     - +5.9 ps (``u_gather/u_search_space/plan_ereg_high[25]``)
+     - at least 0
+   * - hold, FF
+     - +3.1 ps
+     - +3.0 ps (``u_tone_bank[2]`` ``wd_in[43]``)
+     - at least 0
+   * - port skew, SS (clk)
+     - 47.1 ps
+     - 25.3 ps
+     - at most 50.9
+   * - mean clock arrival, SS
+     - 428 ps
+     - 421 ps
+     -
+   * - clock slew, TT
+     - 61.5 ps (fail)
+     - 66.7 ps on 5 pins (fail)
+     - at most 60
+   * - data slew, FF
+     - 0.3254 ns (fail)
+     - pass
+     - at most 0.32
+   * - static drop
+     - not recorded here
+     - 0.42%
+     - at most 2%
+   * - wire, vias
+     - 656,445 um
+     - 742,412 um, 1,023,290
+     -
+   * - placed cells, utilization
+     -
+     - 94,110, 48.70%
+     -
+   * - ``candidate_cycles``, ``search_cycles``
+     - 235.2, 60,916
+     - 235.2, 60,916
+     - no more than 1% above 1.1's
+   * - mutants, coverage
+     - 28 of 30, 19 of 20; 99.94/99.42%
+     - 26 of 30, 20 of 20; 99.94/99.42%
+     - 26 of 30, 14 of 20; 90%
+
+.. list-table:: Breakdown, search window, mW
+   :header-rows: 1
+
+   * - part
+     - baseline
+     - release 2.0
+     - saved
+   * - fixed macro power (locked limits)
+     - 16.60
+     - 16.60
+     - 0
+   * - macro clock pins and inputs
+     - 21.16
+     - 3.52
+     - 17.64
+   * - macro leakage
+     - 1.03
+     - 1.03
+     - 0
+   * - registers (internal and output switching)
+     - 6.47
+     - 3.39
+     - 3.08
+   * - clock network (buffers, inverters, gates)
+     - 8.85
+     - 6.08
+     - 2.77
+   * - other logic
+     - 5.05
+     - 4.85
+     - 0.20
+   * - standard-cell leakage
+     - 0.29
+     - 0.32
+     - -0.03
+   * - sign-off ``power_mw``
+     - 59.45
+     - 35.79
+     - 23.66
+
+The macro clock gates measure what was estimated for them (17.64 mW
+against 17.63). The registers and the clock network together give 5.85
+mW against 2.30 mW estimated for the read-register, unit, hold-register
+and lane-input gates, since the estimate counted clock pins only and left
+out the clock buffers below each closed gate. The other logic falls by
+0.20 mW (the lane-input and read-register toggle cuts), and leakage rises
+with the 1.5% more cells (spares, delay cells, split buffers).
+
+Gates on timing paths, from ``clean9``'s sign-off reports: the worst
+setup at a gate's enable is +22.0 ps at SS
+(``u_config/shadow_table[4].shadow_register[21]``, from
+``u_apb/reg_address[10]``, a configuration table gate of release 1.0),
+then +28.8 ps at the result port's load gate from ``res_ready`` and
++49.3 ps at tone bank 3's macro gate from ``u_config/current_select[3]``;
+the worst hold at a gate's enable is +56.4 ps at FF (a register-file
+entry). The macros' clock edges at SS come 462 to 616 ps after the
+source, 6 to 129 ps after their read registers' (tree step report
+``4_cts_macro_clocks.rpt``), and the macro inputs close hold at +3.0 ps
+at FF, the block's worst.
+
+Spare cells: 102 groups of nine cells and two ties, 918 cells or 1.07%
+of the 86,088 cells placed before them, 23.8 to 32.6 a 1,000 um2 of rows
+in each tenth of the core (``spares.rpt``); ``runs/routed_2_0.png``
+marks each group with a box.
+
+The clock slew is the one miss. The post-tree sizing steps a driver up
+until its loads see 48 ps at SS on estimates, but on the tree builder's
+upper nets, driven by BUFx16f already, about ten register clock pins
+stayed at 75 to 87 ps, and the leaf-only split of ``4bb2e0f`` did not
+touch them; routed, the worst read 66.7 ps at TT. ``33dc630`` splits
+every clock net on which a register, gate or macro clock pin is over the
+target, the new buffer at the far half's centre. A tree-step trial of it
+on ``clean9``'s placement (trial J; the placement is the same database
+as ``clean6``'s) gave a worst register clock pin of 71.7 ps at SS on
+estimates and the same setup and hold after repair (-0.6 ps and +4.3 ps
+against -0.6 and +4.7). At ``clean9``'s ratio between the two (87.0 ps
+at SS on estimates to 66.7 ps at TT routed) that is about 55 ps at TT,
+not yet shown by a routed run. The next clean-checkout run is of that
+commit or a later one.

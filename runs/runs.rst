@@ -337,5 +337,41 @@ Runs
      - n/a
      - not run
      - n/a
+   * - clean checkout ``clean6``, global route (``power.rst``, One gate level); stopped in detailed route
+     - ``4803649``
+     - global route and repair
+     - -0.1
+     - -0.1
+     - +4.9 (fast), +11.3 (slow)
+     - 0
+     - not run
+     - 19,920 um2 cells, 96,811 instances
+   * - tree step trial B from ``clean6``'s placement (``power.rst``, One gate level)
+     - ``9eb51d2``'s tap and leaf split, working tree
+     - clock tree and repair
+     - -0.6
+     - -0.6
+     - +4.7 (fast)
+     - n/a
+     - not run
+     - 20,129 um2 cells
+   * - tree step trial J from ``clean6``'s placement (``power.rst``, Release run ``clean9``)
+     - ``33dc630``, working tree
+     - clock tree and repair
+     - -0.6
+     - -0.6
+     - +4.3 (fast)
+     - n/a
+     - not run
+     - 20,131 um2 cells
+   * - clean checkout ``clean9``, one make (``power.rst``, Release run ``clean9``)
+     - ``4bb2e0f``
+     - sign-off of both configurations
+     - +5.9 (sign-off, func SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router markers, ``drc`` pass
+     - 13,539 um2 cells, 94,110 placed cells, 48.70%
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.
