@@ -40,9 +40,21 @@ For the chip's power plan, the baseline of release 2.0 (release 1.1 rolled
 into the RTL, no measure yet) measures 59.45 mW at TT over the search and
 53.39 mW in idle, including 16.6 mW of fixed macro power that sign-off adds
 whatever the macros do (``runs/power.rst``). The targets of release 2.0
-are at most 43.0 mW over the search and at most 22.6 mW in idle. The
-static drop figures of release 1.1 stay valid until then, since release
-2.0 draws less.
+are at most 43.0 mW over the search and at most 22.6 mW in idle. Run
+``clean9`` of release 2.0 (``4bb2e0f``) measures 35.79 mW over the search
+and 21.54 mW in idle, 22.42 uJ a subframe against 53.76 uJ; it missed
+sign-off on clock slew only (66.7 ps at TT on five register clock pins),
+so these are the expected figures of release 2.0, not signed-off ones.
+Its idle figure is the block with every unit gate closed and both clocks
+running; the free clock still reaches 206 flops and 495 clock gate pins.
+The static drop figures of release 1.1 stay valid until then, since
+release 2.0 draws less (0.42% in ``clean9``).
+
+When release 2.0 is signed off, its views (made by ``make handoff`` as
+for release 1.0) replace those of release 1.1; no pin, port, register or
+record changes. The chip's timing should then be run again, since the
+block's clock insertion and the macros' clock edges move with the gates
+(mean arrival 421 ps at SS in ``clean9``, 428 ps in the baseline).
 
 Release 1.1
 -----------

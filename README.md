@@ -20,8 +20,16 @@ limits, outline and pins. Its power targets are sign-off's `power_mw` on
 the workload run at TT in two windows: at most 43.0 mW over the search
 (`signoff/epdcch_bd.toml`) and at most 22.6 mW in idle
 (`signoff/epdcch_bd_idle.toml`, a variant that differs only in its window
-and goal). `make signoff` runs both. The state of 2.0 is under What is
-closed and what is open, below.
+and goal). `make signoff` runs both. Run `clean9`, one clean-checkout
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` of `4bb2e0f`, meets
+both power targets (35.794 mW over the search, 21.536 mW in idle, against
+59.452 and 53.386 mW before the measures) and every sign-off check but
+one: clock slew at TT, 66.7 ps against 60 on five register clock pins,
+so both configurations end SIGNOFF FAIL. The flow change for that miss
+(`33dc630`) has run only as a tree-step trial; no routed run of it exists
+yet. Release 1.1 stays the signed-off release. Figures are in
+`runs/power.rst` (Release run `clean9`) and under Targets of release 2.0
+below.
 
 **Release 1.1 is signed off**, as a functional ECO on the routed database
 of release 1.0: run `clean5`, one uninterrupted
@@ -84,6 +92,34 @@ stays for later changes.
 | coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean4`, `43fcd3c` |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean4`, `43fcd3c` |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean4`, `43fcd3c` |
+
+## Targets of release 2.0
+
+All from run `clean9` of `4bb2e0f` (sign-off of `signoff/epdcch_bd.toml`
+and, for idle, `signoff/epdcch_bd_idle.toml`), against release 1.1's
+sign-off (`clean5`). Its layout, with each spare group boxed, is
+`runs/routed_2_0.png`.
+
+| target | limit | release 1.1 (`clean5`) | release 2.0 (`clean9`) |
+|---|---|---|---|
+| power, search window (workload, TT) | at most 43.0 mW | 58.12 mW whole run; baseline 59.452 mW in the window | 35.794 mW, met |
+| power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW, met |
+| energy a subframe | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) |
+| core clock at SS, 5% OCV | WNS >= 0 | +9.7 ps | +5.9 ps (func, SS) |
+| hold, every corner | >= 0 | +3.1 ps at FF | +3.0 ps at FF |
+| port registers against the mean arrival | within 50.9 ps | 25.6 ps | 25.3 ps |
+| clock slew | 60 ps at TT | 57.3 ps | **66.7 ps on 5 pins, missed** |
+| data slew | sign-off's limits | 0.283 ns | pass (the baseline's 0.3254 ns at FF is gone) |
+| outline, pins | as release 1.0 | unchanged | unchanged: die 253.342 x 170.236 um, every pin from `flow/pins.txt`, 48.70% |
+| signal routing | M1 to M7 | 0 markers | 0 markers, 742,412 um, 1,023,290 vias; `routing`, `drc`, `lvs` pass |
+| static IR drop | at most 2% | 0.62% / 0.85% | 0.42% |
+| throughput | 288 cycles; 98,304 cycles; within 1% of 1.1 | 235.2; 60,916 | 235.2; 60,916 |
+| bench, equivalence | pass | pass | 16 of 16; `rtl` and `equiv` pass |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 |
+| SLVT share | at most 28% | 19.45% | 22.19% |
+| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,868 flops | 9 chains, 12,887 flops (`scan_shift`) |
+| spare cells | about 1%, spread, tied, fixed | none | 918 cells in 102 groups, 1.07% |
+| own gating bench | pass on RTL and netlist | none | passes on the RTL; on the final netlist it failed in the make on a fault of the check and passes with the fix of `515be84` |
 
 ## Release 1.1
 
@@ -195,25 +231,36 @@ Release 2.0, done so far (figures from the runs named, records in
 
 Release 2.0, open:
 
-- The clean-checkout `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`
-  of `4bb2e0f` (run `clean9`) is running; no sign-off figure of release
-  2.0 exists yet. At its tree step it reads setup -0.6 ps and hold +4.7 ps
-  after repair, port skew 23.9 ps at SS; at global route -0.4 ps, +5.0 ps
-  and 24.3 ps, with no overflow (919,423 um). The nested unit gates had
-  missed by -49.6 ps and -20.7 ps with port skew 105.7 ps at the tree step
-  (run `trial21`); the history is in `runs/power.rst` (Trial of the
-  measures, One gate level). Later commits change records, documents and
-  `tb/pending` only.
-- The power targets (43.0 mW search, 22.6 mW idle) are unmeasured on
-  release 2.0; the estimates from the baseline are about 39.5 and 28.0 mW,
-  the idle one without the clock tree below closed gates.
-- On placement estimates at SS about ten register clock pins on the tree
-  builder's upper nets read 75 to 87 ps behind BUFx16f drivers, which the
-  post-tree sizing cannot help; sign-off judges clock slew at TT (60 ps),
-  where release 1.1's worst was 57.3 ps and the baseline's 61.5 ps.
-- Not yet done: the release run and hand-off of 2.0, the 2.0 figures in
-  `doc/integration.rst`. The flow check's fail demonstrations are not in
-  CI.
+- Not signed off. Run `clean9` (`4bb2e0f`, one clean-checkout
+  `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`, 05:08 to 08:4x)
+  ends SIGNOFF FAIL in both configurations on `clocks` alone: 66.741 ps
+  of slew at TT against 60 on five register clock pins
+  (`u_config/active_table[0].value[808]` the worst), on upper nets of the
+  tree behind BUFx16f drivers that the post-tree sizing cannot step up and
+  that `4bb2e0f`'s split of leaf nets did not touch. `33dc630` splits
+  every clock net with a register, gate or macro clock pin over the
+  target, the new buffer at the far half's centre; a tree-step trial of
+  it on the same placement gave 71.7 ps at SS on estimates for the worst
+  register clock pin (87.0 before; about 55 ps at TT by `clean9`'s ratio)
+  with setup and hold unchanged (-0.6 and +4.3 ps). It has not been routed
+  or signed off. The next session must start with a clean-checkout
+  `make signoff` of that commit or a later one, then `signoff run
+  --release`, `make handoff`, the integration figures and the records.
+- The project's own gating bench on the final netlist failed in
+  `clean9`'s make on a fault of the check (the flow's spare flops drive
+  nothing; the netlist names `gold_seq`'s flag after its port). Fixed at
+  `515be84` and passing on `clean9`'s netlist when run after the make; a
+  clean-checkout make with the fix has not run.
+- Margins are thin: setup +5.9 ps at SS and hold +3.0 ps at FF (the macro
+  inputs); the macros' edges come 6 to 129 ps after their read registers'.
+- The whole-run power figure (`make power_whole`) of release 2.0 has not
+  run.
+- The flow check's fail demonstrations are not in CI.
+- Tree-step trials showed that slew queries placed between the tree's
+  sizing and `repair_timing` changed what repair found (setup -62.8 ps and
+  a stalled hold repair with them, -0.6 ps and +4.7 ps without); the
+  report that made them now runs last. The cause inside OpenSTA's
+  incremental timing was not traced.
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the RTL at full size, frozen, the self-checking testbench, mutants and
