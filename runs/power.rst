@@ -344,7 +344,7 @@ Release run ``clean9``
 ----------------------
 
 Run ``clean9`` is one clean-checkout ``make signoff FLOW_CORES=12
-SIGNOFF_ARGS=--record`` of ``4bb2e0f`` (05:08 to 08:4x, the checkout
+SIGNOFF_ARGS=--record`` of ``4bb2e0f`` (05:08 to 08:26, the checkout
 untouched and no stage by hand; detailed route 6,414 s, 7 passes, 0
 markers). Both configurations end SIGNOFF FAIL on one check, ``clocks``:
 five register clock pins see 66.741 ps of slew at TT against 60
@@ -468,6 +468,52 @@ signed off by this run.
      - 59.45
      - 35.79
      - 23.66
+
+.. list-table:: Breakdown, idle window, mW
+   :header-rows: 1
+
+   * - part
+     - baseline
+     - release 2.0
+     - saved
+   * - fixed macro power (locked limits)
+     - 16.60
+     - 16.60
+     - 0
+   * - macro clock pins and inputs
+     - 21.14
+     - 0.00
+     - 21.14
+   * - macro leakage
+     - 1.03
+     - 1.03
+     - 0
+   * - registers (internal and output switching)
+     - 5.44
+     - 0.26
+     - 5.18
+   * - clock network (buffers, inverters, gates)
+     - 7.48
+     - 2.08
+     - 5.40
+   * - other logic
+     - 1.32
+     - 1.16
+     - 0.16
+   * - standard-cell leakage
+     - 0.37
+     - 0.40
+     - -0.03
+   * - sign-off ``power_mw``
+     - 53.39
+     - 21.54
+     - 31.85
+
+In idle the block draws 3.91 mW beyond the fixed macro power and the
+macro leakage: 2.08 mW in the clock network (the free tree down to the
+206 always-clocked flops and 495 gate clock pins, and the gates
+themselves), 1.16 mW of other logic, 0.40 mW of leakage and 0.26 mW in
+the registers. The idle target leaves 1.06 mW of margin.
 
 The macro clock gates measure what was estimated for them (17.64 mW
 against 17.63). The registers and the clock network together give 5.85

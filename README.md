@@ -232,7 +232,7 @@ Release 2.0, done so far (figures from the runs named, records in
 Release 2.0, open:
 
 - Not signed off. Run `clean9` (`4bb2e0f`, one clean-checkout
-  `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`, 05:08 to 08:4x)
+  `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`, 05:08 to 08:26)
   ends SIGNOFF FAIL in both configurations on `clocks` alone: 66.741 ps
   of slew at TT against 60 on five register clock pins
   (`u_config/active_table[0].value[808]` the worst), on upper nets of the
