@@ -138,8 +138,14 @@ specification's power management chapter describes the gates.
      - 25.38
      -
 
-The measured column is left empty. The sign-off figures of release 2.0
-come from the layout run. Each estimate is 1 uW a clock pin (flop or ICG)
+The measured column is left empty, since sign-off's breakdown does not
+split by gate. Run ``clean9`` (``runs/power.rst``, Release run
+``clean9``) measures, against the baseline, 17.64 mW saved in the search
+and 21.14 mW in idle in the macro clock pins (the macro clock gates), and
+5.85 mW and 10.58 mW in the registers and the clock network together (the
+other gates, with the clock buffers below them); in all 23.66 mW in the
+search window and 31.85 mW in idle, against 19.92 and 25.07 mW
+estimated. Each estimate is 1 uW a clock pin (flop or ICG)
 and 2.64 mW a macro, times the share of cycles in which the gate is
 closed, against the same registers clocked in every cycle. The clock
 buffers below each gate stop with it and are not counted, nor is the
