@@ -376,6 +376,10 @@ signed off by this run.
      - 53.386 mW
      - 21.536 mW
      - at most 22.6
+   * - ``power_mw``, whole workload run (``make power_whole``)
+     - 58.228 mW
+     - 33.300 mW
+     -
    * - energy a subframe (search 61.967 us, idle 938.033 us)
      - 53.76 uJ
      - 22.42 uJ
@@ -552,5 +556,13 @@ as ``clean6``'s) gave a worst register clock pin of 71.7 ps at SS on
 estimates and the same setup and hold after repair (-0.6 ps and +4.3 ps
 against -0.6 and +4.7). At ``clean9``'s ratio between the two (87.0 ps
 at SS on estimates to 66.7 ps at TT routed) that is about 55 ps at TT,
-not yet shown by a routed run. The next clean-checkout run is of that
-commit or a later one.
+not yet shown by a routed run. The same trial taken on through global
+route (``do-5_1_grt`` in its build folder) read setup +0.4 ps, hold
++5.0 ps, port skew 22.8 ps, and a worst clock slew of 78.6 ps at SS over
+all clock pins, a leaf buffer's input (``clean9``: -0.4 ps, +5.0 ps,
+24.3 ps and 87.6 ps). The next clean-checkout run is of that commit or
+a later one.
+
+The whole-run figures (``make power_whole``, after the make: the
+workload run of 75,596 ns at TT) are 58.228 mW for the baseline and
+33.300 mW for ``clean9``.

@@ -104,6 +104,7 @@ sign-off (`clean5`). Its layout, with each spare group boxed, is
 |---|---|---|---|
 | power, search window (workload, TT) | at most 43.0 mW | 58.12 mW whole run; baseline 59.452 mW in the window | 35.794 mW, met |
 | power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW, met |
+| power, whole workload run | reported | 58.12 mW; baseline 58.228 mW | 33.300 mW |
 | energy a subframe | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) |
 | core clock at SS, 5% OCV | WNS >= 0 | +9.7 ps | +5.9 ps (func, SS) |
 | hold, every corner | >= 0 | +3.1 ps at FF | +3.0 ps at FF |
@@ -253,8 +254,6 @@ Release 2.0, open:
   clean-checkout make with the fix has not run.
 - Margins are thin: setup +5.9 ps at SS and hold +3.0 ps at FF (the macro
   inputs); the macros' edges come 6 to 129 ps after their read registers'.
-- The whole-run power figure (`make power_whole`) of release 2.0 has not
-  run.
 - The flow check's fail demonstrations are not in CI.
 - Tree-step trials showed that slew queries placed between the tree's
   sizing and `repair_timing` changed what repair found (setup -62.8 ps and
