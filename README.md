@@ -337,7 +337,11 @@ Release 1.0, open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI (`.ci/run` on a fresh clone, empty HOME) passed on `2b678ad` in
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `50eaddb` in
+  1,370 s with a global route, a power run and a detailed route of trials
+  beside it, and on `72dfc42` in 1,187 s beside run `clean8`'s first
+  stages (later commits change records and documents only). Before, it
+  passed on `2b678ad` in
   1,117 s with nothing else running (later commits change the README
   only), on `679c2aa` in 1,273 s with a tree step of the flow on 10
   threads beside it, and on `a6bc6d9` in 1,610 s beside a detailed route; it now also
