@@ -220,10 +220,14 @@ Release 2.0, done so far (figures from the runs named, records in
 - Flow: the tree scripts keep each macro gate in the clock path and drive
   the macro pin through its own BUFx12 beside it, hung on the nearest free
   net with a register or gate sink; clock-driver sizing covers gate
-  outputs, and a leaf net still over the target behind a BUFx16f is split
-  between two; macro, port and scan inputs get hold delay cells where
-  repair stops short; 102 spare groups (918 LVT cells and 204 tie cells,
-  1.05%) placed after global placement and fixed; the flow check covers
+  outputs, and a clock net whose register, gate or macro clock pins are
+  still over the target behind a BUFx16f is split between two, the new
+  buffer at the far half's centre (`33dc630`; `clean9`'s `4bb2e0f` split
+  leaf nets only, with the new buffer beside the first); macro, port and
+  scan inputs get hold delay cells where repair stops short; 102 spare
+  groups (918 LVT cells and 204 tie cells, 1.07% of the cells placed
+  before them in `clean9`) placed after global placement and fixed; the
+  flow check covers
   the macro clock path and the spares. The choices come from tree-step
   trials on run `clean6`'s placement (`runs/power.rst`, One gate level).
 - Mutants: 26 of 30 over all modules (bar 26) and 20 of 20 in control
