@@ -275,6 +275,8 @@ cases below were found and fixed before the RTL was changed.
        with and without the fixed part.
      - The baseline's breakdown summing to its sign-off figure
        (``runs/power.rst``); the idle variant's sign-off run with its goal
+       (run ``clean9``: 21.536 mW against 22.6, goal met; the
+       breakdown sums to it)
    * - DR21
      - high
      - The ``clock_gate`` cell (ICGx1) cannot drive a macro clock pin
@@ -288,7 +290,10 @@ cases below were found and fixed before the RTL was changed.
      - Sign-off ``clocks`` at TT and ``electrical`` at SS on every macro
        clock pin; ``equiv`` with each macro on its own gate; the macro
        clock power in the breakdown following the access count; the
-       project's flow check of the macro clock path
+       project's flow check of the macro clock path (run ``clean9``:
+       ``equiv`` and ``electrical`` pass, no macro pin among the clock
+       slew misses, macro clock pins 21.16 to 3.52 mW in the search and
+       to 0.00 mW in idle)
    * - DR22
      - high
      - A gate enabled only while its unit has work leaves registered
@@ -302,7 +307,9 @@ cases below were found and fixed before the RTL was changed.
        last work.
      - The testbench's workload runs bit-exact on RTL and netlist; the
        clock gating bench asserts that every such output is at rest while
-       its group's gate is closed
+       its group's gate is closed (run ``clean9``: ``bench`` and
+       ``gatesim`` pass; the gating bench passes on its final netlist with
+       the check's fix of ``515be84``)
    * - DR23
      - medium
      - The gated units nest: the lanes and ``gold_seq`` are inside
