@@ -340,4 +340,5 @@ cases below were found and fixed before the RTL was changed.
        the earlier last done record of releases 1.1 and 2.0, set in the
        sign-off configuration; whole-run figures are reported beside it.
      - The baseline's and release 2.0's windowed and whole-run figures
-       (``runs/power.rst``)
+       (``runs/power.rst``; baseline 59.452 mW in the search window and
+       58.228 mW over the whole run, run ``clean9`` 35.794 and 33.300 mW)
