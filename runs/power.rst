@@ -563,6 +563,11 @@ all clock pins, a leaf buffer's input (``clean9``: -0.4 ps, +5.0 ps,
 24.3 ps and 87.6 ps). The next clean-checkout run is of that commit or
 a later one.
 
+Trial J was then taken into detailed route in its build folder (10
+threads, from 08:45). At 10:39 it was in its fourth pass with 55 markers
+(26,036 after the first); it was stopped there for the end of the session,
+so no routed or extracted figure of ``33dc630`` exists.
+
 The whole-run figures (``make power_whole``, after the make: the
 workload run of 75,596 ns at TT) are 58.228 mW for the baseline and
 33.300 mW for ``clean9``.
