@@ -67,13 +67,13 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload",
-   "+test=csirs",
-   "+test=pilots",
+   "+test=csirs +then=heldcommit",
+   "+test=pilots +then=heldlast",
    "+test=backtoback +then=antenna",
    "+test=badstreams",
    "+test=commit",
    "+test=search",
-   "+test=noise",
+   "+test=noise +then=level4",
    "+test=apb",
    "+test=backpressure +then=antenna +stall +seed=3",
    "+test=resets",

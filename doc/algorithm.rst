@@ -214,8 +214,8 @@ TS 36.212, clause 5.1.4.2 uses ``R = ceil(K / 32)`` rows, ``N_D = 32*R - K``
 dummy bits, the column permutation of table 5.1.4-2 and the circular buffer
 ``w`` of the three interleaved streams. The register file holds ``3K``
 entries, one for each position of ``w`` that is not a dummy, in ``w``
-order. Soft bit ``k`` (``k`` = 0 to ``E - 1``) is added to entry
-``k mod 3K``:
+order. Soft bits are added in increasing ``k``, soft bit ``k`` (``k`` = 0
+to ``E - 1``) to entry ``k mod 3K``:
 
 ``entry = sat31(entry + q)``, ``sat31`` clamping to -31 .. +31,
 

@@ -28,9 +28,13 @@ exactly.
 Release 2.0
 -----------
 
-Release 2.0 keeps the function, ports, register map and records of
-release 1.1 and cuts the block's power with clock gating (specification,
-Power management). It is not signed off yet, so the views of release 1.1
+Release 2.0 keeps the ports, register map and records of release 1.1 and
+cuts the block's power with clock gating (specification, Power
+management). Its function differs from release 1.1 only at the hold
+register of the tone port: a commit accepted while the first beat of the
+carrier's next stream waits there applies to the stream after that one,
+and ``tone_ready`` stays low after a one-beat stream that waited there
+until that stream has been handled. It is not signed off yet, so the views of release 1.1
 stay the ones to integrate. The outline and every pin are those of
 release 1.0: the floorplan takes release 1.0's die and core boxes, and
 the flow places each pin where release 1.0's final layout has it
@@ -518,7 +522,7 @@ any time, with the clocks running.
 
 The resets are independent. Either may be asserted alone, and both may
 be asserted together in any order. An APB access to a
-``clk``-domain register is refused with ``apb_pslverr`` until four
+``clk``-domain register is refused with ``apb_pslverr`` until five
 ``pclk`` cycles after ``rst_n`` rises, so the chip's boot sequence
 releases ``rst_n`` and waits those cycles before configuring. What each
 reset clears is given in the interface chapter, under Resets.

@@ -59,11 +59,16 @@ stream, and waits in a hold register. No further beat of the next stream
 is taken while the previous stream's pairs are being estimated and
 searched. ``tone_ready`` rises again once the last gather of that search
 has read the tone banks, which can be while its last decode is still in
-the decoder.
+the decoder. After a stream that is not searched, or whose search has no
+decode, ``tone_ready`` rises once the stream's done record has been passed
+to the decoder, which takes it when the decode before it has left the
+register file. When the beat that waits in the hold register carries
+``tone_last``, ``tone_ready`` stays low until that one-beat stream has been
+handled in the same way.
 
-At the first beat, a pending commit of the stream's carrier takes effect
-(see Configuration). The stream is then checked against the carrier's
-active table. It is searched only when all of the following hold:
+At the first beat, the commit of the stream's carrier that was pending
+when that beat was taken takes effect (see Commit). The stream is then
+checked against the carrier's active table. It is searched only when all of the following hold:
 
 * the carrier number is 0 to 4;
 * the carrier has an active table (a commit has been accepted since reset);
@@ -150,9 +155,13 @@ offset  name        type  fields
                           carrier ``c``; read: commits pending (4:0)
 0x008   STATUS      RW1C  4:0 commit refused (sticky, write 1 to clear),
                           8 search running (read only), high from the end of a
-                          searchable stream until its last decode has left
-                          the gather
-0x00C   STALLS      RW    gather stall cycles, saturating; a write clears
+                          stream until its last decode, or for a stream
+                          without decodes its done record, has left the
+                          gather
+0x00C   STALLS      RW    cycles of a decode's issue in which fewer than two
+                          elements issue, apart from a cycle that issues
+                          the decode's last element alone; saturating; a
+                          write clears
 0x010   DECODES     RW    decodes run, wrapping; a write clears
 0x014   HITS        RW    hits posted, wrapping; a write clears
 ======  ==========  ====  ================================================
@@ -208,8 +217,13 @@ Commit
 A write of 1 to bit ``c`` of COMMIT checks carrier ``c``'s shadow table at
 once. A legal table is accepted: the bit reads as pending, and the shadow
 table is copied into the active table at the first beat of the carrier's
-next stream, which then clears the pending bit. An illegal table is
-refused: STATUS bit ``c`` is set and nothing else changes.
+next stream, which then clears the pending bit. A stream takes a commit
+that was accepted no later than one ``clk`` cycle after its first beat
+was taken. A first beat that waits in the hold register therefore takes
+the commit pending at that time, and its pending bit stays set until the
+beat leaves the hold register. A commit accepted while the beat waits
+applies to the carrier's stream after it. An illegal table is refused:
+STATUS bit ``c`` is set and nothing else changes.
 
 While carrier ``c``'s commit is pending, a write to its shadow table
 completes with ``apb_pslverr`` and leaves the table unchanged, so the
@@ -260,10 +274,15 @@ that a ``rst_n`` interrupts is lost, and the symbol buffer must start the
 stream again from its first beat. After ``rst_n`` every carrier has no
 active table until a commit is accepted.
 
-An APB transfer to a ``clk``-domain register that ``rst_n`` interrupts, or
-that starts while the ``clk`` domain is in reset or within four ``pclk``
-cycles after ``rst_n`` rises, completes with ``apb_pslverr`` and, for a
-write, has no effect. A write that ``presetn`` interrupts takes effect
+An APB transfer to a ``clk``-domain register that starts while ``rst_n``
+is low completes with ``apb_pslverr`` and, for a write, has no effect. So
+does one that ``rst_n`` interrupts, unless the ``clk`` domain carried it
+out before its reset began. It then completes normally, at most four
+``pclk`` cycles after ``rst_n`` falls, and the reset clears a write. A
+transfer whose setup phase begins in the five ``pclk`` cycles after
+``rst_n`` rises completes either with ``apb_pslverr``, without effect, or
+normally once the ``clk`` domain has left reset. From the sixth ``pclk``
+edge after the rise every transfer completes normally. A write that ``presetn`` interrupts takes effect
 either completely or not at all. The first transfer after ``presetn``
 rises waits, with ``apb_pready`` low, until the bridge has returned to
 idle, and then completes normally.

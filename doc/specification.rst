@@ -129,7 +129,10 @@ CRC bits) run during the next decode on the other survivor bank. A
 carrier of 48 decodes (16 candidates at three payload sizes) then takes
 about 896 + 48 * 288 = 14,720 cycles, and five carriers about 73,600
 cycles (74.9 us), against the modem's budget of 98,304 cycles (100 us).
-Gather stalls come on top and are counted in the STALLS register.
+Gather stalls come on top. The STALLS register counts every cycle of a
+decode's issue in which fewer than two elements issue, apart from a cycle
+that issues the decode's last element alone, so it can exceed the cycles
+that stalls add.
 
 One lane would need 132 to 144 cycles to issue a level-4 candidate's
 elements, which with the 216 cycles that do not depend on the lane count
@@ -455,8 +458,13 @@ long as it lasts. ``job_ready`` of ``decoder`` rises in the first cycle after
 reset, so its low state is part of the decoder's enable. The reset
 lengths of the interface chapter are unchanged.
 
-The ports, registers and records behave exactly as in release 1.1, cycle
-for cycle. Gating changes only when registers without work are clocked.
+Gating changes only when registers without work are clocked. The ports,
+registers and records behave as in release 1.1, cycle for cycle, except
+in two cases that release 2.0 corrects at the hold register of the tone
+port. A commit accepted while the first beat of the carrier's next stream
+waits in the hold register now applies to the stream after that one, and
+``tone_ready`` no longer rises for one cycle when a one-beat stream leaves
+the hold register (interface chapter, Tone stream and Commit).
 
 Timing budgets
 --------------
@@ -476,7 +484,8 @@ Timing budgets
    * - result
      - ``clk``
      - 460 ps
-     - 557 ps, registered in and out
+     - 557 ps; the outputs leave flops, and ``res_ready`` reaches the
+       read logic and a clock-gate enable
    * - APB
      - ``pclk``
      - 5 ns

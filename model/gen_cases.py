@@ -765,10 +765,7 @@ def last_decode(table, subframe):
 
 
 def case_antenna(case):
-    # the previous case of a run may have left counters and refused bits
-    case.write(0x008, 0x1F)
-    case.write(0x010, 0)
-    case.write(0x014, 0)
+    clear_counters(case)
 
     two_sets = [set_config((2, 2, 2, 1, 0, 0), 0, 140, 141), set_config((2, 2, 1, 1, 0, 0), 1, 142, 143)]
     four_rntis = make_table(
@@ -893,6 +890,98 @@ def case_antenna(case):
     case.read(0x014)
 
 
+def clear_counters(case):
+    # the previous case of a run may have left counters and refused bits
+    case.write(0x008, 0x1F)
+    case.write(0x010, 0)
+    case.write(0x014, 0)
+
+
+def case_heldcommit(case):
+    clear_counters(case)
+    pairs = [(10, 0), (14, 0), (18, 0), (22, 0), (60, 1), (64, 1), (68, 1), (72, 1)]
+    sets = [set_config((2, 2, 1, 0, 0, 0), 0, 90, 91), set_config((0, 2, 1, 1, 0, 0), 1, 92, 93)]
+    old = make_table(pairs, sets, n_rnti=0x5E11, rntis=[0x5E11, 0x0C3A], sizes=(20, 36, 52),
+                     start_symbol=1, crs_ports=2, crs_shift=2, softbit_shift=11)
+    new = dict(old)
+    new[0x04] = old[0x04] & ~0x03000000 | 1 << 24
+    case.configure(1, old)
+    case.commit(1)
+
+    # the first beat of the second stream waits in the hold register while the first one is
+    # searched, and the table written and committed meanwhile belongs to the stream after it
+    for subframe in (5, 6):
+        builder = case.builder(old, 1, subframe, 0, noise=6.0)
+        place_free(builder, [(0, 2, 0, 1, 0), (1, 4, 0, 2, 1), (0, 4, 0, 0, 0), (1, 2, 1, 1, 0)])
+        case.add_built(builder)
+    case.allow(2)
+    case.racing = True
+    # the first stream is taken after about 50 pclk cycles and searched for about 700
+    case.idle(100)
+    case.write(table_base(1) + 0x04, new[0x04])
+    case.commit(1)
+    case.read(0x004)
+    case.racing = False
+    case.wait()
+    case.read(0x004)
+
+    builder = case.builder(new, 1, 7, 0, noise=6.0)
+    place_free(builder, [(0, 2, 0, 0, 0), (1, 4, 0, 0, 1)])
+    case.add_built(builder)
+    case.allow(1)
+    case.wait()
+    case.read(0x004)
+
+
+def case_heldlast(case):
+    clear_counters(case)
+    table = make_table(
+        [(2, 0), (3, 0), (40, 1), (41, 1)],
+        [set_config((2, 1, 0, 0, 0, 0), 0, 55, 56), set_config((0, 2, 1, 0, 0, 0), 1, 57, 58)],
+        n_rnti=0x0D0D, rntis=[0x0D0D, 0x7E57], sizes=(24,), start_symbol=2, crs_ports=1,
+        softbit_shift=11)
+    case.configure(0, table)
+    case.commit(0)
+
+    # a one-beat stream right after a searched one waits in the hold register, and the stream
+    # after it is offered while tone_ready is low
+    builder = case.builder(table, 0, 1, 0, noise=6.0)
+    place_free(builder, [(0, 1, 0, 0, 0), (1, 4, 0, 0, 1)])
+    case.add_built(builder)
+    beats = case.builder(table, 0, 2, 0, noise=6.0).beats()
+    case.add_stream(0, 2, 0, beats[:1])
+    builder = case.builder(table, 0, 3, 0, noise=6.0)
+    place_free(builder, [(0, 2, 0, 0, 1), (1, 2, 1, 0, 0)])
+    case.add_built(builder)
+    case.allow(3)
+    case.wait()
+
+
+def case_level4(case):
+    clear_counters(case)
+    builders = []
+    for carrier in range(5):
+        first = [4 + 2 * carrier + 7 * p for p in range(8)]
+        second = [60 + carrier + 6 * p for p in range(8)]
+        pairs = sorted([(prb, 0) for prb in first] + [(prb, 1) for prb in second])
+        rntis = [0x2200 + 0x35 * carrier, 0xFFFF]
+        table = make_table(
+            pairs,
+            [set_config((0, 0, 8, 0, 0, 0), 0, 31 + carrier, 131 + carrier),
+             set_config((0, 0, 8, 0, 0, 0), 0, 231 + carrier, 331 + carrier)],
+            n_rnti=rntis[0], rntis=rntis, sizes=(56, 56, 56), start_symbol=0, crs_ports=1,
+            crs_shift=carrier, softbit_shift=11)
+        case.configure(carrier, table)
+        builder = case.builder(table, carrier, 8, 1, noise=8.0)
+        place_free(builder, [(0, 4, carrier % 8, 0, 0), (1, 4, (3 * carrier + 1) % 8, 2, 1)])
+        builders.append(builder)
+    case.commit(0, 1, 2, 3, 4)
+    for builder in builders:
+        case.add_built(builder)
+    case.allow(5)
+    case.wait()
+
+
 CASES = {
     "workload": (case_workload, 1001),
     "csirs": (case_csirs, 1002),
@@ -906,6 +995,9 @@ CASES = {
     "backpressure": (case_backpressure, 1010),
     "resets": (case_resets, 1011),
     "antenna": (case_antenna, 1012),
+    "heldcommit": (case_heldcommit, 1013),
+    "heldlast": (case_heldlast, 1014),
+    "level4": (case_level4, 1015),
 }
 
 

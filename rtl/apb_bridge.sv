@@ -72,8 +72,9 @@ module apb_bridge (
   );
 
   // clk domain reset as seen from pclk
-  // the reset is held for three pclk cycles beyond its synchronized end, so
-  // every transfer that starts within four pclk cycles after rst_n rises fails.
+  // the reset is held for three pclk cycles beyond its synchronized end, so a
+  // transfer that starts in the five pclk cycles after rst_n rises may fail.
+  // from the sixth edge every transfer is accepted.
   logic [1:0] reset_hold;
   logic       blocked;
 

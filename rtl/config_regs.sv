@@ -16,7 +16,11 @@ module config_regs
 
   input  logic          stream_start,
   input  logic          stream_start_next,
+  input  logic          stream_start_held,
   input  logic [2:0]    stream_carrier,
+  input  logic          hold_claim,
+  input  logic          hold_claim_next,
+  input  logic [2:0]    hold_carrier,
   input  logic          stall_pulse,
   input  logic          stall_pulse_next,
   input  logic          decode_pulse,
@@ -99,6 +103,7 @@ module config_regs
   logic [CARRIERS-1:0] refused;
   logic [CARRIERS-1:0] active_valid;
   logic [CARRIERS-1:0] apply;
+  logic                held_commit;
 
   // shadow tables
   // every shadow register sits behind its own clock gate and loads the write
@@ -164,7 +169,9 @@ module config_regs
     logic   gated_clk;
     table_t value;
 
-    assign apply[carrier] = stream_start && stream_carrier == 3'(carrier) && pending[carrier];
+    // a beat that waited in the hold register applies the commit it claimed when it was taken
+    assign apply[carrier] = stream_start && stream_carrier == 3'(carrier)
+                         && (stream_start_held ? held_commit : pending[carrier]);
 
     clock_gate u_gate (
       .clk      (clk),
@@ -195,11 +202,11 @@ module config_regs
   logic control_clk;
 
   assign control_clock_enable = reset || reg_request || reg_response || checking || evaluate || stream_start
-                             || stall_pulse || decode_pulse || hit_pulse;
+                             || hold_claim || stall_pulse || decode_pulse || hit_pulse;
 
   // a response, check or evaluate step in the next cycle can only follow a request, check or evaluate step in this one
   assign control_clock_enable_next = reset || reg_request || checking || evaluate || reg_request_next || stream_start_next
-                                  || stall_pulse_next || decode_pulse_next || hit_pulse_next;
+                                  || hold_claim_next || stall_pulse_next || decode_pulse_next || hit_pulse_next;
 
   always_ff @(posedge clk) begin
     control_clock_enable_q <= control_clock_enable_next;
@@ -506,11 +513,23 @@ module config_regs
       checking <= 1'b0;
       evaluate <= 1'b0;
       pending <= '0;
+      held_commit <= 1'b0;
       refused <= '0;
       reg_response <= 1'b0;
     end else begin
       reg_response <= 1'b0;
       pending <= pending & ~apply;
+
+      // a pending commit claimed by a waiting first beat stays pending, and its shadow table
+      // locked, until the beat leaves the hold register
+      if (hold_claim) begin
+        held_commit <= 1'b0;
+        for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+          if (hold_carrier == 3'(carrier) && pending[carrier]) begin
+            held_commit <= 1'b1;
+          end
+        end
+      end
       evaluate <= checking && check_step != 5'd25;
 
       if (reg_request && !commit_write) begin

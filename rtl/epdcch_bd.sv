@@ -125,6 +125,10 @@ module epdcch_bd
   // stream events
   logic        stream_start;
   logic        stream_start_next;
+  logic        stream_start_held;
+  logic        hold_claim;
+  logic        hold_claim_next;
+  logic [2:0]  hold_carrier;
   logic [2:0]  stream_carrier;
   logic [3:0]  stream_subframe;
   logic [2:0]  stream_frame;
@@ -161,7 +165,11 @@ module epdcch_bd
     .reg_error          (reg_error),
     .stream_start       (stream_start),
     .stream_start_next  (stream_start_next),
+    .stream_start_held  (stream_start_held),
     .stream_carrier     (stream_carrier),
+    .hold_claim         (hold_claim),
+    .hold_claim_next    (hold_claim_next),
+    .hold_carrier       (hold_carrier),
     .stall_pulse        (stall_pulse),
     .stall_pulse_next   (stall_pulse_next),
     .decode_pulse       (decode_pulse),
@@ -219,6 +227,10 @@ module epdcch_bd
     .cur_pair_count    (cur_pair_count),
     .stream_start      (stream_start),
     .stream_start_next (stream_start_next),
+    .stream_start_held (stream_start_held),
+    .hold_claim        (hold_claim),
+    .hold_claim_next   (hold_claim_next),
+    .hold_carrier      (hold_carrier),
     .stream_carrier    (stream_carrier),
     .stream_subframe   (stream_subframe),
     .stream_frame      (stream_frame),
