@@ -77,7 +77,13 @@ STALLS. The figure is the same before and after the mends:
    level4: 240 decodes, first stream 895 cycles
    FIGURE level4_candidate_cycles 279.5
 
-That is 2.9% under the limit of 288.
+That is 2.9% under the limit of 288. Run ``level4_1_0`` measured the same
+case on release 1.0's RTL: a checkout of ``ac4ec1d`` with this testbench,
+the limits, the cases ``noise`` and ``level4``, and a design file whose
+bench has the one run ``+test=noise +then=level4`` (``signoff run ...
+--only design,bench``). Both checks passed, with
+``bench_level4_candidate_cycles=279.5``. Release 1.1's patched RTL was not
+run with the case.
 
 Results
 -------

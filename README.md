@@ -16,20 +16,25 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 **Release 2.0 is in progress and not signed off.** It takes release
 1.1's antenna selection mask into the RTL, cuts the power of the search
 and of idle with clock gating, and adds spare cells, at the same locked
-limits, outline and pins. Its power targets are sign-off's `power_mw` on
-the workload run at TT in two windows: at most 43.0 mW over the search
-(`signoff/epdcch_bd.toml`) and at most 22.6 mW in idle
+limits, outline and pins. It also mends two faults of the tone port's
+hold register (`04f6062`, `runs/hold_register.rst`): a commit accepted
+while the first beat of the carrier's next stream waited there was
+applied to that stream, and `tone_ready` rose for one cycle after a
+one-beat stream that waited there. Its power targets are sign-off's
+`power_mw` on the workload run at TT in two windows: at most 43.0 mW over
+the search (`signoff/epdcch_bd.toml`) and at most 22.6 mW in idle
 (`signoff/epdcch_bd_idle.toml`, a variant that differs only in its window
 and goal). `make signoff` runs both. Run `clean9`, one clean-checkout
-`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` of `4bb2e0f`, meets
-both power targets (35.794 mW over the search, 21.536 mW in idle, against
-59.452 and 53.386 mW before the measures) and every sign-off check but
-one: clock slew at TT, 66.7 ps against 60 on five register clock pins,
-so both configurations end SIGNOFF FAIL. The flow change for that miss
-(`33dc630`) has run only as a tree-step trial; no routed run of it exists
-yet. Release 1.1 stays the signed-off release. Figures are in
-`runs/power.rst` (Release run `clean9`) and under Targets of release 2.0
-below.
+`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` of `4bb2e0f` (before
+the mends), met both power targets (35.794 mW over the search, 21.536 mW
+in idle, against 59.452 and 53.386 mW before the measures) and every
+sign-off check but one: clock slew at TT, 66.7 ps against 60 on five
+register clock pins, so both configurations ended SIGNOFF FAIL. The flow
+change for that miss (`33dc630`) and the mends are in run `clean10`, a
+clean-checkout `make signoff` of `04f6062`, which had not ended when this
+README was written. Release 1.1 stays the signed-off release. Figures are
+in `runs/power.rst` (Release run `clean9`) and under Targets of release
+2.0 below.
 
 **Release 1.1 is signed off**, as a functional ECO on the routed database
 of release 1.0: run `clean5`, one uninterrupted
@@ -85,13 +90,15 @@ stays for later changes.
 | static IR drop | at most 2% per rail | 0.62% on VDD, 0.85% on VSS | sign-off `clean4`, `43fcd3c` |
 | power | reported | 58.10 mW (workload, TT), 38.79 mW of it in the SRAMs | sign-off `clean4`, `43fcd3c` |
 | exceptions on register file and ACS | none | none | sign-off `clean4`, `43fcd3c` |
-| throughput, `candidate_cycles` | at most 288 | 235.2 | sign-off `clean4`, `43fcd3c` |
+| throughput: one candidate at level 4 or below, longest payload, every 288 cycles | `level4_candidate_cycles` at most 288 | 279.5 | bench run `level4_1_0`: the `level4` case on `ac4ec1d`'s RTL (`runs/hold_register.rst`) |
+| workload `candidate_cycles` (averages three level-1, three level-2 and two level-4 candidates a set, less STALLS) | at most 288 | 235.2 | sign-off `clean4`, `43fcd3c` |
 | five carriers, `search_cycles` | at most 98,304 (100 us) | 60,916 | sign-off `clean4`, `43fcd3c` |
 | bench on the RTL | 12 runs pass | 16 of 16 items | sign-off `clean4`, `43fcd3c` |
 | equality with the RTL | proved | `rtl` and `equiv` pass; 5 of 15,821 register next states rest on 64 random runs of 20,000 cycles | sign-off `clean4`, `43fcd3c` |
 | coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean4`, `43fcd3c` |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean4`, `43fcd3c` |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean4`, `43fcd3c` |
+| size | about 50,000 placed cells plus eight SRAM macros | **missed**: 92,585 placed cells (`clean5`'s build of 1.0), 89,221 synthesized (`27a579e`); two lanes for 288 cycles, the register file and ten 414-bit tables | `clean5`, `ac4ec1d`; `runs/first_synthesis.rst` |
 
 ## Targets of release 2.0
 
@@ -114,12 +121,14 @@ sign-off (`clean5`). Its layout, with each spare group boxed, is
 | outline, pins | as release 1.0 | unchanged | unchanged: die 253.342 x 170.236 um, every pin from `flow/pins.txt`, 48.70% |
 | signal routing | M1 to M7 | 0 markers | 0 markers, 742,412 um, 1,023,290 vias; `routing`, `drc`, `lvs` pass |
 | static IR drop | at most 2% | 0.62% / 0.85% | 0.42% |
-| throughput | 288 cycles; 98,304 cycles; within 1% of 1.1 | 235.2; 60,916 | 235.2; 60,916 |
+| throughput, `level4_candidate_cycles` | at most 288 | 279.5 (release 1.0's RTL, bench run `level4_1_0`) | 279.5 (bench on `04f6062`) |
+| workload `candidate_cycles` (levels 1, 2 and 4 averaged, less STALLS); `search_cycles`; both within 1% of 1.1 | 288; 98,304 | 235.2; 60,916 | 235.2; 60,916 |
 | bench, equivalence | pass | pass | 16 of 16; `rtl` and `equiv` pass |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 |
 | SLVT share | at most 28% | 19.45% | 22.19% |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,868 flops | 9 chains, 12,887 flops (`scan_shift`) |
 | spare cells | about 1%, spread, tied, fixed | none | 918 cells in 102 groups, 1.07% |
+| size | about 50,000 placed cells plus eight SRAM macros | 92,774 placed cells, **missed** | **missed**: 94,110 placed cells, 88,923 synthesized; two lanes for 288 cycles, the register file, ten 414-bit tables, the clock gates and the spares |
 | own gating bench | pass on RTL and netlist | none | passes on the RTL; on the final netlist it failed in the make on a fault of the check and passes with the fix of `515be84` |
 
 ## Release 1.1
