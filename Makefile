@@ -55,7 +55,7 @@ early:
 # that.
 ci: model cases_check eco_route_blocked_check
 	$(MAKE) -j2 mutants place
-	$(MAKE) -j5 early checks_placed checks_fails_placed gating gating_fails
+	$(MAKE) -j8 early checks_placed checks_fails_placed gating gating_fails flow_check_fails
 
 # Every step runs even when one fails; SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # figures. The idle variant differs from the block's configuration only in its power window and goal.

@@ -13,6 +13,10 @@ module tone_in (
   input  logic [4:0]   cur_pair_count,
   output logic         stream_start,
   output logic         stream_start_next,
+  output logic         stream_start_held,
+  output logic         hold_claim,
+  output logic         hold_claim_next,
+  output logic [2:0]   hold_carrier,
   output logic [2:0]   stream_carrier,
   output logic [3:0]   stream_subframe,
   output logic [2:0]   stream_frame,
@@ -61,7 +65,6 @@ module tone_in (
   // a taken beat is written to its bank from here, or waits here while the
   // banks still hold the previous stream
   logic         hold_last;
-  logic [2:0]   hold_carrier;
   logic [3:0]   hold_subframe;
   logic [2:0]   hold_frame;
   logic         hold_active;
@@ -102,11 +105,15 @@ module tone_in (
   assign starting = activate && !stream_open;
   assign stream_start_next = starting;
 
+  // a beat that waits is the first of the next stream, which takes the commit pending one cycle
+  // later, as a stream does at stream_start
+  assign hold_claim_next = taken && busy_next;
+
+  // this copy raises ready only once a beat has been offered, as a port that
+  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   // ready drops as soon as tone_last reaches the capture flops. the beat
   // taken in the cycle after it belongs to the next stream and waits in the
   // hold register.
-  // this copy raises ready only once a beat has been offered, as a port that
-  // wakes up on tone_valid would, so the first beat after an idle gap waits a cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_reg <= 1'b0;
@@ -115,13 +122,18 @@ module tone_in (
       hold_waiting <= 1'b0;
       stream_open <= 1'b0;
       stream_start <= 1'b0;
+      stream_start_held <= 1'b0;
+      hold_claim <= 1'b0;
     end else begin
-      ready_reg <= capture_valid && !busy_next && !hold_waiting_next && !(taken && capture_last);
+      // a released beat with tone_last ends its stream in the next cycle, so ready stays low
+      ready_reg <= capture_valid && !busy_next && !hold_waiting_next && !(taken && capture_last) && !(release_beat && hold_last);
       busy <= busy_next;
       hold_active <= activate;
       hold_waiting <= hold_waiting_next;
       stream_open <= (stream_open && !ending) || activate;
       stream_start <= starting;
+      stream_start_held <= starting && hold_waiting;
+      hold_claim <= hold_claim_next;
     end
   end
 

@@ -267,7 +267,6 @@ Release 2.0, open:
   clean-checkout make with the fix has not run.
 - Margins are thin: setup +5.9 ps at SS and hold +3.0 ps at FF (the macro
   inputs); the macros' edges come 6 to 129 ps after their read registers'.
-- The flow check's fail demonstrations are not in CI.
 - Tree-step trials showed that slew queries placed between the tree's
   sizing and `repair_timing` changed what repair found (setup -62.8 ps and
   a stalled hold repair with them, -0.6 ps and +4.7 ps without); the
@@ -377,7 +376,7 @@ is one flat level, so sign-off's timing is flat timing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks on the placed design, each also on a planted bad input, the own clock gating bench on the RTL, and the ECO route's pin-stop test |
+| `make ci` | the test command: model self-test, generated cases up to date, `signoff` lock, design, bench and mutants, the flow through placement with its check, `signoff run --early` on the placed database, and the project's own checks and the flow check on the placed design, each also on a planted bad input, the own clock gating bench on the RTL, and the ECO route's pin-stop test |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make gating` | the own clock gating bench on the RTL (`gating_netlist NETLIST=...` on a netlist, `gating_fails` on planted bad inputs); `make signoff` runs it on the final netlist |
 | `make power_whole` | after `make signoff`: sign-off's power over the whole workload run (`signoff/epdcch_bd_whole.toml`), beside the two windows |
