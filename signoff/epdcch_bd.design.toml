@@ -2,11 +2,6 @@
 design = "design.json"
 patience = 4
 
-[files]
-synth = "build/flow/results/asap7/epdcch_bd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/epdcch_bd/base/6_final.odb"
-gds = "build/flow/results/asap7/epdcch_bd/base/6_final.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
