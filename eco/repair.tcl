@@ -125,10 +125,12 @@ for {set round 0} {$round < 12} {incr round} {
 }
 utl::info FLW 992 "threshold-voltage swaps: $swaps_setup cells faster, $swaps_hold slower"
 
-# delay cells at register inputs still below 0 ps, placed with every other cell locked
+# delay cells at register inputs still below 0 ps, placed with every other cell locked. The endpoints are listed
+# before the first insertion, since an insertion invalidates the path ends that find_timing_paths returned.
 set inserted {}
 set touched {}
 set index 0
+set short_ends {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(FLOW_PORT_HOLD_MARGIN)] {
   set pin [get_property $path_end endpoint]
@@ -140,6 +142,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     utl::warn FLW 993 "hold at output port [get_full_name $pin] is [format %.1f [expr {[get_property $path_end slack] + $offset}]] ps"
     continue
   }
+  lappend short_ends [list $pin $offset]
+}
+foreach end $short_ends {
+  lassign $end pin offset
   lassign [hold_cell_insert $pin $offset 5 $eco_setup_margin eco_hold_$index] inst old_net
   lappend inserted $inst
   lappend touched [$old_net getName] [[[sta::sta_to_db_pin $pin] getNet] getName]
