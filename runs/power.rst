@@ -571,3 +571,130 @@ so no routed or extracted figure of ``33dc630`` exists.
 The whole-run figures (``make power_whole``, after the make: the
 workload run of 75,596 ns at TT) are 58.228 mW for the baseline and
 33.300 mW for ``clean9``.
+
+Release run ``clean10``
+-----------------------
+
+Run ``clean10`` is one clean-checkout ``make signoff FLOW_CORES=12
+SIGNOFF_ARGS=--record`` of ``04f6062`` (the split of every slow clock net
+of ``33dc630`` and the mends at the tone port's hold register,
+``runs/hold_register.rst``), 16:49 to 20:47 on 2026-12-26 with the
+checkout untouched. Synthesis took 4.0 min, global placement 7.6 min,
+the tree step 4.0 min, global route 7.5 min and the routing step 2 h 23
+min (detailed route 4,851 s to 0 markers, then its own repair: 55 cells
+faster, 166 slower, 10 delay cells at the inputs of tone banks 1 and 3
+and an incremental route of 3,672 s to 0 markers). The project's own
+checks all pass: ``scan_shift`` (9 chains, 12,890 flops),
+``four_state``, ``slvt_share`` (21.70% of 94,256 cells), ``utilization``
+(45.79% at floorplan, 48.65% final) and ``gating_netlist`` (11 groups,
+on the final netlist).
+
+The clock split works: the worst register clock pin sees 37.7 ps of slew
+at TT (``u_config/shadow_table[0]...value[13]``), against 66.7 ps in
+``clean9`` and the limit of 60. The sign-off of ``signoff/epdcch_bd.toml``
+ends SIGNOFF FAIL on one check, ``slack``: hold at FF misses by 3.751 ps
+on four data inputs of tone bank 0 (7.8 ps in all), in both modes.
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.003751 ns (at least 0), u_tone_in/tone_write_data[111]$_DFF_P_/QN to
+        u_tone_bank[0].u_sram/u_macro/wd_in[111]; 4 of 26944 endpoints miss, by 0.007777 ns in all
+
+The routing step's repair timed the inputs of tone bank 0 at or above 0
+ps before its incremental route, and its last report after it reads the
+same -3.8 ps as sign-off (``6_report``). The repair does not time the
+block again after that route, which on this run took up nets beyond its
+ten new cells (1,106 markers after the first pass). Every cell of the
+worst path is already of the slowest flavour, so no swap mends it. Every
+other check passes, the power goal included, and ``record`` wrote the
+rows of ``runs/signoff.csv`` (not compared, as ``--record`` does).
+
+The idle configuration's sign-off in the same make was killed by the
+kernel's out-of-memory killer at 20:47, 21 minutes in, when the hold
+repair below and two sign-off runs were started beside it (its process
+held 12.6 GB). It has no verdict, and the idle figure of this layout is
+not measured. Starting them beside it was a fault of the run's handling,
+not of the make.
+
+.. list-table:: ``clean10`` against ``clean9``
+   :header-rows: 1
+
+   * - figure
+     - ``clean9`` (``4bb2e0f``)
+     - ``clean10`` (``04f6062``)
+     - target
+   * - ``power_mw``, search window
+     - 35.794 mW
+     - 35.384 mW
+     - at most 43.0
+   * - setup, func, SS
+     - +5.9 ps
+     - +22.0 ps (``tone_data[16]`` to its capture flop)
+     - at least 0
+   * - hold, FF
+     - +3.0 ps
+     - -3.751 ps on 4 tone bank 0 inputs (fail)
+     - at least 0
+   * - clock slew, TT
+     - 66.7 ps on 5 pins (fail)
+     - 37.7 ps
+     - at most 60
+   * - port skew, SS (clk)
+     - 25.3 ps
+     - 28.5 ps
+     - at most 50.9
+   * - data slew, SS
+     - pass
+     - 0.2685 ns
+     - at most 0.32
+   * - static drop, VDD and VSS
+     - 0.42%
+     - 0.33%, 0.35%
+     - at most 2%
+   * - wire
+     - 742,412 um
+     - 642,226 um
+     -
+   * - synthesized cells (sign-off's count), final standard cells
+     - not recorded, 94,110
+     - 88,486, 94,256
+     -
+   * - ``candidate_cycles``, ``search_cycles``, ``level4_candidate_cycles``
+     - 235.2, 60,916, not measured
+     - 235.2, 60,916, 279.5
+     - 288, 98,304, 288
+   * - mutants, coverage
+     - 26 of 30, 20 of 20; 99.94/99.42%
+     - 26 of 30, 20 of 20; 99.94/99.42%
+     - 85%, 70%; 90%
+
+.. list-table:: Breakdown, search window, mW (``scripts/power_breakdown.py``)
+   :header-rows: 1
+
+   * - part
+     - ``clean9``
+     - ``clean10``
+   * - fixed macro power (locked limits)
+     - 16.60
+     - 16.60
+   * - macro clock pins and inputs
+     - 3.52
+     - 3.52
+   * - macro leakage
+     - 1.03
+     - 1.03
+   * - registers (internal and output switching)
+     - 3.39
+     - 3.38
+   * - clock network (buffers, inverters, gates)
+     - 6.08
+     - 5.81
+   * - other logic
+     - 4.85
+     - 4.73
+   * - standard-cell leakage
+     - 0.32
+     - 0.31
+   * - sign-off ``power_mw``
+     - 35.79
+     - 35.38

@@ -98,7 +98,7 @@ stays for later changes.
 | coverage | 90% lines and branches | 99.94% lines, 99.41% branches | sign-off `clean4`, `43fcd3c` |
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | sign-off `clean4`, `43fcd3c` |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,852 flops, flushed by `scan_shift` on the final netlist | `clean4`, `43fcd3c` |
-| size | about 50,000 placed cells plus eight SRAM macros | **missed**: 92,585 placed cells (`clean5`'s build of 1.0), 89,221 synthesized (`27a579e`); two lanes for 288 cycles, the register file and ten 414-bit tables | `clean5`, `ac4ec1d`; `runs/first_synthesis.rst` |
+| size | about 50,000 placed cells plus eight SRAM macros | **missed**: 92,585 placed cells and 88,923 synthesized (sign-off's count) in `clean5`'s build of 1.0; two lanes for 288 cycles, the register file and ten 414-bit tables | `clean5`, `ac4ec1d`; `runs/first_synthesis.rst` |
 
 ## Targets of release 2.0
 
