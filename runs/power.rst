@@ -698,3 +698,52 @@ not of the make.
    * - sign-off ``power_mw``
      - 35.79
      - 35.38
+
+Hold repair of ``clean10``
+--------------------------
+
+The routing step's repair (``flow/eco.tcl``) swaps flavours, inserts a
+delay cell at each input below 0 ps and routes the new cells
+incrementally, but does not time the block after that route. The stage
+``make hold_eco`` does the rest on the routed database: it starts from
+the route's database before fill (``5_2_route.odb``), runs
+``eco/repair.tcl`` on the flow's extraction (flavour swaps within 3 ps,
+then a delay cell at each input still below 0 ps), routes the touched
+nets in a scratch design with every other net held, as the functional
+ECO of release 1.1 does, and fills and writes the final database, report
+and GDS of the ``eco`` variant. ``signoff/epdcch_bd_hold.toml`` and
+``signoff/epdcch_bd_hold_idle.toml`` judge that layout in the two power
+windows, with a ``[frozen]`` table against ``clean10``'s final database.
+
+It ran on ``clean10``'s build from a clone of ``cf24d4a`` whose build
+folder was ``clean10``'s. The first attempt, from ``a97515f``, crashed
+(signal 11 in ``sta::Properties::getProperty``) right after its first
+delay cell: the loop read the next path end from a ``find_timing_paths``
+result that the insertion had invalidated. Release 1.1's ECO had no cell
+to insert, so that code had never run. ``cf24d4a`` lists the short
+endpoints first. The second attempt:
+
+.. code-block:: text
+
+   [INFO FLW-0991] hold round 0: 23 endpoints short of 3 ps, 1 cells slower
+   [INFO FLW-0958] u_tone_bank[0].u_sram/u_macro/wd_in[111]: hold -3.8 ps, ... (HB1xp67_ASAP7_75t_R) gives 17.8 ps, setup 528.3 ps
+   [INFO FLW-0958] u_tone_bank[0].u_sram/u_macro/wd_in[1]: hold -1.7 ps, ... gives 19.3 ps, setup 533.8 ps
+   [INFO FLW-0958] u_tone_bank[0].u_sram/u_macro/wd_in[113]: hold -1.3 ps, ... gives 22.0 ps, setup 515.9 ps
+   [INFO FLW-0958] u_tone_bank[0].u_sram/u_macro/wd_in[0]: hold -1.0 ps, ... gives 19.7 ps, setup 534.6 ps
+   [INFO FLW-0986] detailed route of 48 nets took 34 s
+   [INFO FLW-0987] 0 router markers left
+
+The own checks on the repaired layout: ``eco_checks`` ran with
+``scan_shift`` failing for want of the chain report in the variant's
+reports (``d91de13`` now copies it), and ``scan_shift`` then passed when
+run by hand with the copied report (9 chains, 12,890 flops);
+``four_state``, ``slvt_share`` (21.70% of 94,260 cells), ``utilization``
+(48.65%), the flow check and ``gating_netlist`` passed.
+
+``signoff run signoff/epdcch_bd_hold.toml -j 5 --record`` ended SIGNOFF
+PASS (29 checks): 4 cells added, 1 resized, 0 moved or removed, 9 nets
+routed again, hold at FF +0.096 ps (tone bank 1 ``wd_in[119]``, not below
+0 ps on the flow's extraction, so not repaired), setup at SS +22.0 ps,
+clock slew 37.7 ps at TT, power 35.384 mW, the frozen ports, placement,
+pins, pin order and outline unchanged. The 20 control mutants drew the
+ACS unit's reset term, which survived (19 of 20, bar 70%).

@@ -373,5 +373,14 @@ Runs
      - 0
      - 0 router markers, ``drc`` pass
      - 13,539 um2 cells, 94,110 placed cells, 48.70%
+   * - clean checkout ``clean10``, one make (``power.rst``, Release run ``clean10``)
+     - ``04f6062``
+     - sign-off of the search configuration; the idle one killed for memory
+     - +22.0 (sign-off, func SS)
+     - 0
+     - -3.751 (FF, 4 endpoints)
+     - 0
+     - 0 router markers, ``drc`` pass
+     - 13,520 um2 cells, 94,256 standard cells, 48.65%
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

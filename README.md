@@ -13,28 +13,33 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 2.0 is in progress and not signed off.** It takes release
-1.1's antenna selection mask into the RTL, cuts the power of the search
-and of idle with clock gating, and adds spare cells, at the same locked
-limits, outline and pins. It also mends two faults of the tone port's
-hold register (`04f6062`, `runs/hold_register.rst`): a commit accepted
-while the first beat of the carrier's next stream waited there was
-applied to that stream, and `tone_ready` rose for one cycle after a
-one-beat stream that waited there. Its power targets are sign-off's
-`power_mw` on the workload run at TT in two windows: at most 43.0 mW over
-the search (`signoff/epdcch_bd.toml`) and at most 22.6 mW in idle
-(`signoff/epdcch_bd_idle.toml`, a variant that differs only in its window
-and goal). `make signoff` runs both. Run `clean9`, one clean-checkout
-`make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record` of `4bb2e0f` (before
-the mends), met both power targets (35.794 mW over the search, 21.536 mW
-in idle, against 59.452 and 53.386 mW before the measures) and every
-sign-off check but one: clock slew at TT, 66.7 ps against 60 on five
-register clock pins, so both configurations ended SIGNOFF FAIL. The flow
-change for that miss (`33dc630`) and the mends are in run `clean10`, a
-clean-checkout `make signoff` of `04f6062`, which had not ended when this
-README was written. Release 1.1 stays the signed-off release. Figures are
-in `runs/power.rst` (Release run `clean9`) and under Targets of release
-2.0 below.
+**Release 2.0: the search configuration is signed off; the idle
+configuration's sign-off, the release run and the hand-off views had not
+ended when this README was written.** Release 2.0 takes
+release 1.1's antenna selection mask into the RTL, cuts the power of the
+search and of idle with clock gating, adds spare cells, and mends two
+faults of the tone port's hold register (`04f6062`,
+`runs/hold_register.rst`), at the same locked limits, outline and pins.
+Its power targets are sign-off's `power_mw` on the workload run at TT in
+two windows: at most 43.0 mW over the search and at most 22.6 mW in
+idle. Run `clean10`, one clean-checkout `make signoff FLOW_CORES=12
+SIGNOFF_ARGS=--record` of `04f6062` (16:49 to 20:47 on 2026-12-26),
+closed the clock slew of `clean9` (37.7 ps at TT against 60) and met
+every sign-off check of `signoff/epdcch_bd.toml` but one: hold at FF,
+-3.751 ps on four inputs of tone bank 0 that the routing step's own
+repair left short after its incremental route (SIGNOFF FAIL). Its idle
+sign-off was killed by the out-of-memory killer when other runs were
+started beside it. The scripted stage `make hold_eco` (`cf24d4a`, with
+the scan chain report copied from `d91de13`) then repaired hold on that
+routed database: four delay cells and one slower flavour, 9 nets routed
+again in a scratch design, no start cell moved. On that layout,
+`signoff run signoff/epdcch_bd_hold.toml` ended **SIGNOFF PASS** (29
+checks; 35.384 mW over the search, setup +22.0 ps at SS, hold +0.1 ps at
+FF, clock slew 37.7 ps) with the project's own checks passing. So the
+2.0 layout is not the output of one clean-checkout make: it is
+`clean10`'s routed database plus the hold stage, run by hand from a
+later commit. Figures are in `runs/power.rst` (Release run `clean10`,
+Hold repair of `clean10`) and under Targets of release 2.0 below.
 
 **Release 1.1 is signed off**, as a functional ECO on the routed database
 of release 1.0: run `clean5`, one uninterrupted
@@ -102,34 +107,36 @@ stays for later changes.
 
 ## Targets of release 2.0
 
-All from run `clean9` of `4bb2e0f` (sign-off of `signoff/epdcch_bd.toml`
-and, for idle, `signoff/epdcch_bd_idle.toml`), against release 1.1's
-sign-off (`clean5`). Its layout, with each spare group boxed, is
-`runs/routed_2_0.png`.
+From the sign-off of `signoff/epdcch_bd_hold.toml` (search window) and
+`signoff/epdcch_bd_hold_idle.toml` (idle window) on the layout of run
+`clean10` (`04f6062`) after `make hold_eco` (`cf24d4a`), against release
+1.1's sign-off (`clean5`) and run `clean9`. The layout, with each spare
+group boxed, is `runs/routed_2_0.png` (`clean10`'s final database before
+the hold stage, which added four cells).
 
-| target | limit | release 1.1 (`clean5`) | release 2.0 (`clean9`) |
-|---|---|---|---|
-| power, search window (workload, TT) | at most 43.0 mW | 58.12 mW whole run; baseline 59.452 mW in the window | 35.794 mW, met |
-| power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW, met |
-| power, whole workload run | reported | 58.12 mW; baseline 58.228 mW | 33.300 mW |
-| energy a subframe | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) |
-| core clock at SS, 5% OCV | WNS >= 0 | +9.7 ps | +5.9 ps (func, SS) |
-| hold, every corner | >= 0 | +3.1 ps at FF | +3.0 ps at FF |
-| port registers against the mean arrival | within 50.9 ps | 25.6 ps | 25.3 ps |
-| clock slew | 60 ps at TT | 57.3 ps | **66.7 ps on 5 pins, missed** |
-| data slew | sign-off's limits | 0.283 ns | pass (the baseline's 0.3254 ns at FF is gone) |
-| outline, pins | as release 1.0 | unchanged | unchanged: die 253.342 x 170.236 um, every pin from `flow/pins.txt`, 48.70% |
-| signal routing | M1 to M7 | 0 markers | 0 markers, 742,412 um, 1,023,290 vias; `routing`, `drc`, `lvs` pass |
-| static IR drop | at most 2% | 0.62% / 0.85% | 0.42% |
-| throughput, `level4_candidate_cycles` | at most 288 | 279.5 (release 1.0's RTL, bench run `level4_1_0`) | 279.5 (bench on `04f6062`) |
-| workload `candidate_cycles` (levels 1, 2 and 4 averaged, less STALLS); `search_cycles`; both within 1% of 1.1 | 288; 98,304 | 235.2; 60,916 | 235.2; 60,916 |
-| bench, equivalence | pass | pass | 16 of 16; `rtl` and `equiv` pass |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 |
-| SLVT share | at most 28% | 19.45% | 22.19% |
-| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,868 flops | 9 chains, 12,887 flops (`scan_shift`) |
-| spare cells | about 1%, spread, tied, fixed | none | 918 cells in 102 groups, 1.07% |
-| size | about 50,000 placed cells plus eight SRAM macros | 92,774 placed cells, **missed** | **missed**: 94,110 placed cells, 88,923 synthesized; two lanes for 288 cycles, the register file, ten 414-bit tables, the clock gates and the spares |
-| own gating bench | pass on RTL and netlist | none | passes on the RTL; on the final netlist it failed in the make on a fault of the check and passes with the fix of `515be84` |
+| target | limit | release 1.1 (`clean5`) | `clean9` (`4bb2e0f`) | release 2.0 (`clean10` and hold stage) |
+|---|---|---|---|---|
+| power, search window (workload, TT) | at most 43.0 mW | baseline 59.452 mW | 35.794 mW | 35.384 mW, met |
+| power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW | not yet measured |
+| power, whole workload run | reported | 58.12 mW; baseline 58.228 mW | 33.300 mW | not yet measured |
+| energy a subframe | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) | not yet measured |
+| core clock at SS, 5% OCV | WNS >= 0 | +9.7 ps | +5.9 ps | +22.0 ps (func, SS, `tone_data[16]`) |
+| hold, every corner | >= 0 | +3.1 ps at FF | +3.0 ps at FF | +0.1 ps at FF (tone bank 1 `wd_in[119]`); `clean10` before the hold stage -3.751 ps, missed |
+| port registers against the mean arrival | within 50.9 ps | 25.6 ps | 25.3 ps | 28.5 ps |
+| clock slew | 60 ps at TT | 57.3 ps | 66.7 ps, missed | 37.7 ps |
+| data slew | sign-off's limits | 0.283 ns | pass | 0.2685 ns against 0.32 |
+| outline, pins | as release 1.0 | unchanged | unchanged | unchanged: die 253.342 x 170.236 um, every pin from `flow/pins.txt`, 48.65% |
+| signal routing | M1 to M7 | 0 markers | 0 markers | 0 markers, 642,229 um, 981,951 vias; `routing`, `drc`, `lvs` pass |
+| static IR drop | at most 2% | 0.62% / 0.85% | 0.42% | 0.33% / 0.35% |
+| throughput: one level-4 candidate of the longest payload every 288 cycles, `level4_candidate_cycles` | at most 288 | 279.5 (release 1.0's RTL, bench run `level4_1_0`) | not measured | 279.5 |
+| workload `candidate_cycles` (three level-1, three level-2 and two level-4 candidates a set averaged, less STALLS); `search_cycles`; both within 1% of 1.1 | 288; 98,304 | 235.2; 60,916 | 235.2; 60,916 | 235.2; 60,916 |
+| bench, equivalence | pass | pass | 16 of 16 | 16 of 16 (the 12 runs with 3 new cases chained); `rtl`, `equiv`, `gatesim` pass |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 | 99.94/99.42%; 26 of 30, 19 of 20 (20 of 20 in `clean10`'s draw) |
+| SLVT share | at most 28% | 19.45% | 22.19% | 21.70% |
+| scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,868 flops | 9 chains, 12,887 flops | 9 chains, 12,890 flops (`scan_shift`) |
+| spare cells | about 1%, spread, tied, fixed | none | 918 cells in 102 groups, 1.07% | 918 cells in 102 groups, 0.98% of 94,125 cells (flow check) |
+| size | about 50,000 placed cells plus eight SRAM macros | 92,774 placed cells, **missed** | 94,110 placed cells, **missed** | **missed**: 94,260 standard cells placed, 88,486 synthesized (sign-off's counts); two lanes for 288 cycles, the register file, ten 414-bit tables, the clock gates and the spares |
+| own gating bench | pass on RTL and netlist | none | RTL only | passes on the RTL and on both final netlists |
 
 ## Release 1.1
 
@@ -239,39 +246,55 @@ Release 2.0, done so far (figures from the runs named, records in
   flow check covers
   the macro clock path and the spares. The choices come from tree-step
   trials on run `clean6`'s placement (`runs/power.rst`, One gate level).
-- Mutants: 26 of 30 over all modules (bar 26) and 20 of 20 in control
-  logic on the RTL with one gate level (CI run on `72dfc42`), so
-  `tb/pending` is empty.
+- Mends at the tone port's hold register (`04f6062`): a stream takes the
+  commit pending when its first beat is taken, so a commit accepted while
+  that beat waits applies to the carrier's next stream, and `tone_ready`
+  stays low after a one-beat stream that waited. The locked testbench's
+  `tone_ready` check and the cases `heldcommit` and `heldlast` failed
+  before the mends and pass after (`runs/hold_register.rst`).
+- The throughput requirement's worst case is measured by the case
+  `level4` (`FIGURE level4_candidate_cycles`, 279.5 against 288), and the
+  size miss is listed in both target tables.
+- Clock slew closed by splitting every clock net whose register, gate or
+  macro clock pins were over the target (`33dc630`): 37.7 ps at TT in
+  `clean10`, against 66.7 in `clean9`.
+- Hold stage on the routed database (`make hold_eco`, `make hold_signoff`,
+  `signoff/epdcch_bd_hold.toml` and `_hold_idle.toml`) with the ECO's
+  scratch route; its repair crashed on its first insertion (`cf24d4a`
+  fixes it).
+- Mutants: 26 of 30 over all modules and 19 or 20 of 20 in control logic
+  on `04f6062`, depending on the draw (`doc/verification.rst`);
+  `tb/pending` is empty. CI also runs the flow check's three planted
+  faults (`3d912f2`).
 
 Release 2.0, open:
 
-- Not signed off. Run `clean9` (`4bb2e0f`, one clean-checkout
-  `make signoff FLOW_CORES=12 SIGNOFF_ARGS=--record`, 05:08 to 08:26)
-  ends SIGNOFF FAIL in both configurations on `clocks` alone: 66.741 ps
-  of slew at TT against 60 on five register clock pins
-  (`u_config/active_table[0].value[808]` the worst), on upper nets of the
-  tree behind BUFx16f drivers that the post-tree sizing cannot step up and
-  that `4bb2e0f`'s split of leaf nets did not touch. `33dc630` splits
-  every clock net with a register, gate or macro clock pin over the
-  target, the new buffer at the far half's centre; a tree-step trial of
-  it on the same placement gave 71.7 ps at SS on estimates for the worst
-  register clock pin (87.0 before; about 55 ps at TT by `clean9`'s ratio)
-  with setup and hold unchanged (-0.6 and +4.3 ps). It has not been routed
-  or signed off. The next session must start with a clean-checkout
-  `make signoff` of that commit or a later one, then `signoff run
-  --release`, `make handoff`, the integration figures and the records.
-- The project's own gating bench on the final netlist failed in
-  `clean9`'s make on a fault of the check (the flow's spare flops drive
-  nothing; the netlist names `gold_seq`'s flag after its port). Fixed at
-  `515be84` and passing on `clean9`'s netlist when run after the make; a
-  clean-checkout make with the fix has not run.
-- Margins are thin: setup +5.9 ps at SS and hold +3.0 ps at FF (the macro
-  inputs); the macros' edges come 6 to 129 ps after their read registers'.
+- Not signed off from one clean-checkout make. The signed-off layout is
+  run `clean10`'s routed database plus `make hold_eco`, started by hand
+  from `cf24d4a` in a clone whose build folder was `clean10`'s. The cause
+  is in the routing step: its repair inserts delay cells and routes them
+  incrementally, but does not time the block again after that route, and
+  in `clean10` the route moved other wires enough to leave four inputs of
+  tone bank 0 at -3.8 ps. `make signoff` does not yet run the hold stage
+  or time again after the repair's route; a clean run with either has not
+  been made.
+- Hold at FF is +0.1 ps on the hold-repaired layout (tone bank 1
+  `wd_in[119]`), inside sign-off's 8 ps hold uncertainty but with no
+  further margin: the stage inserts cells only below 0 ps. The chip-level
+  margin of a few picoseconds that flat timing can take from a block's
+  hold is not left.
+- The idle configuration's sign-off of `clean10`'s own layout has no
+  verdict (killed for memory); the idle figure above is of the
+  hold-repaired layout.
+- The release run, the hand-off views and the integration figures of 2.0:
+  see the status above and `runs/power.rst`.
 - Tree-step trials showed that slew queries placed between the tree's
   sizing and `repair_timing` changed what repair found (setup -62.8 ps and
   a stalled hold repair with them, -0.6 ps and +4.7 ps without); the
   report that made them now runs last. The cause inside OpenSTA's
   incremental timing was not traced.
+- The size target (about 50,000 placed cells) is missed, as in every
+  release: 94,260 standard cells (table above).
 
 Closed: the specification (`doc/`), the reference model and its cases,
 the RTL at full size, frozen, the self-checking testbench, mutants and
@@ -349,7 +372,10 @@ Release 1.0, open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI (`.ci/run` on a fresh clone, empty HOME) passed on `50eaddb` in
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `3d912f2` in
+  1,361 s beside run `clean10`'s final report and sign-off (on a new
+  machine; its first run, on `04f6062`, failed on the gating bench's stale
+  planted-fault copy of `tone_in`, remade at `3d912f2`), and earlier on `50eaddb` in
   1,370 s with a global route, a power run and a detailed route of trials
   beside it, and on `72dfc42` in 1,187 s beside run `clean8`'s first
   stages (later commits change records and documents only). Before, it
@@ -367,10 +393,12 @@ Release 1.0, open and weak points:
   (3.5 min) and placement (about 9 min on 4 threads) are its longest
   part; the checks before them take 14 s.
 
-Three mutants survive; each changes nothing that the specification
-defines at the ports (`doc/verification.rst`). Synthesis gives 88,923
-cells, against the plan's 50,000 (`runs/first_synthesis.rst`). The design
-is one flat level, so sign-off's timing is flat timing.
+Four mutants over all modules and, in some draws, one in control logic
+survive; each changes nothing that the specification defines at the
+ports (`doc/verification.rst`). Synthesis gives 88,486 cells in release
+2.0 (`clean10`, sign-off's count), against the plan's 50,000
+(`runs/first_synthesis.rst`). The design is one flat level, so sign-off's
+timing is flat timing.
 
 ## Using the repository
 
