@@ -747,3 +747,13 @@ routed again, hold at FF +0.096 ps (tone bank 1 ``wd_in[119]``, not below
 clock slew 37.7 ps at TT, power 35.384 mW, the frozen ports, placement,
 pins, pin order and outline unchanged. The 20 control mutants drew the
 ACS unit's reset term, which survived (19 of 20, bar 70%).
+
+``signoff run signoff/epdcch_bd_hold_idle.toml -j 8 --record``, run after
+it, ended SIGNOFF PASS (29 checks) with 21.377 mW in the idle window
+(target 22.6). Its control draw did not hold the ACS mutant: 20 of 20.
+``make power_whole`` on ``clean10``'s layout before the hold stage gives
+32.932 mW over the whole workload run (33.300 mW in ``clean9``). With
+61.967 us of search and the rest of the 1 ms subframe idle, a subframe
+takes 35.384 x 0.061967 + 21.377 x 0.938033 = 22.25 uJ, or 5.65 uJ
+without the 16.6 mW of fixed macro power (``clean9``: 22.42 and 5.82 uJ;
+baseline 53.76 and 37.16 uJ).

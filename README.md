@@ -13,9 +13,9 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 2.0: the search configuration is signed off; the idle
-configuration's sign-off, the release run and the hand-off views had not
-ended when this README was written.** Release 2.0 takes
+**Release 2.0 is signed off in both configurations on the layout of run
+`clean10` plus a scripted hold stage; the release run and the hand-off
+views had not ended when this README was written.** Release 2.0 takes
 release 1.1's antenna selection mask into the RTL, cuts the power of the
 search and of idle with clock gating, adds spare cells, and mends two
 faults of the tone port's hold register (`04f6062`,
@@ -33,9 +33,11 @@ started beside it. The scripted stage `make hold_eco` (`cf24d4a`, with
 the scan chain report copied from `d91de13`) then repaired hold on that
 routed database: four delay cells and one slower flavour, 9 nets routed
 again in a scratch design, no start cell moved. On that layout,
-`signoff run signoff/epdcch_bd_hold.toml` ended **SIGNOFF PASS** (29
-checks; 35.384 mW over the search, setup +22.0 ps at SS, hold +0.1 ps at
-FF, clock slew 37.7 ps) with the project's own checks passing. So the
+`signoff run signoff/epdcch_bd_hold.toml` and
+`signoff/epdcch_bd_hold_idle.toml` both ended **SIGNOFF PASS** (29 checks
+each; 35.384 mW over the search and 21.377 mW in idle, setup +22.0 ps at
+SS, hold +0.1 ps at FF, clock slew 37.7 ps) with the project's own checks
+passing. So the
 2.0 layout is not the output of one clean-checkout make: it is
 `clean10`'s routed database plus the hold stage, run by hand from a
 later commit. Figures are in `runs/power.rst` (Release run `clean10`,
@@ -111,15 +113,15 @@ From the sign-off of `signoff/epdcch_bd_hold.toml` (search window) and
 `signoff/epdcch_bd_hold_idle.toml` (idle window) on the layout of run
 `clean10` (`04f6062`) after `make hold_eco` (`cf24d4a`), against release
 1.1's sign-off (`clean5`) and run `clean9`. The layout, with each spare
-group boxed, is `runs/routed_2_0.png` (`clean10`'s final database before
-the hold stage, which added four cells).
+group boxed, is `runs/routed_2_0.png` (the hold stage's final database,
+drawn by `scripts/layout_picture.tcl`).
 
 | target | limit | release 1.1 (`clean5`) | `clean9` (`4bb2e0f`) | release 2.0 (`clean10` and hold stage) |
 |---|---|---|---|---|
 | power, search window (workload, TT) | at most 43.0 mW | baseline 59.452 mW | 35.794 mW | 35.384 mW, met |
-| power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW | not yet measured |
-| power, whole workload run | reported | 58.12 mW; baseline 58.228 mW | 33.300 mW | not yet measured |
-| energy a subframe | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) | not yet measured |
+| power, idle window | at most 22.6 mW | baseline 53.386 mW | 21.536 mW | 21.377 mW, met |
+| power, whole workload run | reported | 58.12 mW; baseline 58.228 mW | 33.300 mW | 32.932 mW (`make power_whole` on `clean10`'s layout before the hold stage) |
+| energy a subframe (61.967 us of search, the rest idle) | reported | baseline 53.76 uJ (37.16 without the fixed macro power) | 22.42 uJ (5.82) | 22.25 uJ (5.65) |
 | core clock at SS, 5% OCV | WNS >= 0 | +9.7 ps | +5.9 ps | +22.0 ps (func, SS, `tone_data[16]`) |
 | hold, every corner | >= 0 | +3.1 ps at FF | +3.0 ps at FF | +0.1 ps at FF (tone bank 1 `wd_in[119]`); `clean10` before the hold stage -3.751 ps, missed |
 | port registers against the mean arrival | within 50.9 ps | 25.6 ps | 25.3 ps | 28.5 ps |
@@ -285,7 +287,8 @@ Release 2.0, open:
   hold is not left.
 - The idle configuration's sign-off of `clean10`'s own layout has no
   verdict (killed for memory); the idle figure above is of the
-  hold-repaired layout.
+  hold-repaired layout, and the whole-run figure of `clean10`'s layout
+  before the hold stage.
 - The release run, the hand-off views and the integration figures of 2.0:
   see the status above and `runs/power.rst`.
 - Tree-step trials showed that slew queries placed between the tree's
