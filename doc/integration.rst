@@ -1,8 +1,8 @@
 Integration
 ===========
 
-``epdcch_bd`` is one flat hard macro in ASAP7. It contains about 92,000
-placed cells and eight SRAM macros and has two clocks: ``clk`` at
+``epdcch_bd`` is one flat hard macro in ASAP7. It contains about 94,000
+placed cells (release 2.0) and eight SRAM macros and has two clocks: ``clk`` at
 983.04 MHz and ``pclk`` at 100 MHz, asynchronous to each other. Signals
 are routed on M2 to M7 inside the block, and the supply is taken from the
 chip's M8 and M9 mesh. The ports and their behaviour are given in the
@@ -34,31 +34,63 @@ management). Its function differs from release 1.1 only at the hold
 register of the tone port: a commit accepted while the first beat of the
 carrier's next stream waits there applies to the stream after that one,
 and ``tone_ready`` stays low after a one-beat stream that waited there
-until that stream has been handled. It is not signed off yet, so the views of release 1.1
-stay the ones to integrate. The outline and every pin are those of
-release 1.0: the floorplan takes release 1.0's die and core boxes, and
+until that stream has been handled. The outline and every pin are those
+of release 1.0: the floorplan takes release 1.0's die and core boxes, and
 the flow places each pin where release 1.0's final layout has it
-(``flow/pins.txt``), so the abstract does not change.
+(``flow/pins.txt``), so the abstract's pins do not move.
 
-For the chip's power plan, the baseline of release 2.0 (release 1.1 rolled
-into the RTL, no measure yet) measures 59.45 mW at TT over the search and
-53.39 mW in idle, including 16.6 mW of fixed macro power that sign-off adds
-whatever the macros do (``runs/power.rst``). The targets of release 2.0
-are at most 43.0 mW over the search and at most 22.6 mW in idle. Run
-``clean9`` of release 2.0 (``4bb2e0f``) measures 35.79 mW over the search
-and 21.54 mW in idle, 22.42 uJ a subframe against 53.76 uJ; it missed
-sign-off on clock slew only (66.7 ps at TT on five register clock pins),
-so these are the expected figures of release 2.0, not signed-off ones.
-Its idle figure is the block with every unit gate closed and both clocks
-running; the free clock still reaches 206 flops and 495 clock gate pins.
-The static drop figures of release 1.1 stay valid until then, since
-release 2.0 draws less (0.42% in ``clean9``).
+The layout of release 2.0 is that of run ``clean10`` (a clean-checkout
+``make signoff`` of ``04f6062``) after the hold stage (``make
+hold_eco``), which added four delay cells at inputs of tone bank 0. It is
+signed off in both power windows (``signoff/epdcch_bd_hold.toml`` and
+``signoff/epdcch_bd_hold_idle.toml``), and its views are written by
+``make handoff_hold`` into ``build/handoff_eco``, in the same form as
+those of release 1.0 below. They replace every view of release 1.1. Both
+checks of the hand-off passed on them: the standalone constraints give
+the same worst slack as the committed ones in each mode and corner
+(within 0.5 ps), and the LEF agrees with the GDS (320 signal pins on
+their floorplan sides, VDD on 38 and VSS on 39 straps of M8 and M9, M1 to
+M7 obstructed). The chip's timing must be run again on them, since the
+block's clock insertion and the macros' clock edges moved with the gates.
 
-When release 2.0 is signed off, its views (made by ``make handoff`` as
-for release 1.0) replace those of release 1.1; no pin, port, register or
-record changes. The chip's timing should then be run again, since the
-block's clock insertion and the macros' clock edges move with the gates
-(mean arrival 421 ps at SS in ``clean9``, 428 ps in the baseline).
+For the chip's power plan, release 2.0 draws 35.38 mW at TT over the
+search and 21.38 mW in idle, 22.25 uJ a subframe, including 16.6 mW of
+fixed macro power that sign-off adds whatever the macros do
+(``runs/power.rst``). Its idle figure is the block with every unit gate
+closed and both clocks running. The static drop is 0.33% on VDD and
+0.35% on VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (views of the hold-repaired ``clean10`` layout)
+     - release 1.1
+     - release 2.0
+   * - setup slack, ``func``, SS / TT / FF
+     - 9.7 / 115.9 / 165.9 ps
+     - 22.0 / 121.3 / 175.1 ps
+   * - hold slack, both modes, SS / TT / FF
+     - at FF +3.1 ps
+     - 10.7 / 7.2 / 0.1 ps
+   * - ``clk`` insertion delay to registers at SS, TT, FF (min / mean / max)
+     - 387.7 / 428.0 / 471.5, 283.9 / 316.3 / 353.6, 224.8 / 253.1 / 286.8 ps
+     - 361.5 / 412.8 / 454.0, 269.2 / 305.8 / 334.8, 215.9 / 245.3 / 270.8 ps
+   * - ``clk`` skew at the registers, SS / TT / FF
+     - 83.8 / 69.7 / 62.0 ps
+     - 92.5 / 65.6 / 54.9 ps
+   * - ``clk`` at the SRAM clock pins, mean at SS / TT / FF
+     - 449.7 / 333.0 / 267.1 ps
+     - 475.4 / 350.0 / 279.2 ps (spread 139.1 / 101.4 / 80.4 ps)
+   * - ``pclk`` insertion delay at SS, TT, FF (mean), skew
+     - 148.1, 107.9, 85.4 ps; 5.9 / 4.1 / 3.1 ps
+     - 138.3, 101.4, 80.6 ps; 5.3 / 3.4 / 2.7 ps
+
+The macros' clock edges spread more than in release 1.1, because each
+SRAM's clock passes its own gate and buffer beside the macro. Hold at FF
+is +0.1 ps at a tone bank input, with the 8 ps hold uncertainty of the
+constraints already counted; a chip whose flat timing takes a few
+picoseconds from a block's hold should check those inputs first.
 
 Release 1.1
 -----------

@@ -14,8 +14,9 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![routed layout](runs/routed.png)
 
 **Release 2.0 is signed off in both configurations on the layout of run
-`clean10` plus a scripted hold stage; the release run and the hand-off
-views had not ended when this README was written.** Release 2.0 takes
+`clean10` plus a scripted hold stage, and `make handoff_hold` wrote its
+views (both hand-off checks pass); the release run had not ended when
+this README was written.** Release 2.0 takes
 release 1.1's antenna selection mask into the RTL, cuts the power of the
 search and of idle with clock gating, adds spare cells, and mends two
 faults of the tone port's hold register (`04f6062`,
@@ -133,7 +134,7 @@ drawn by `scripts/layout_picture.tcl`).
 | throughput: one level-4 candidate of the longest payload every 288 cycles, `level4_candidate_cycles` | at most 288 | 279.5 (release 1.0's RTL, bench run `level4_1_0`) | not measured | 279.5 |
 | workload `candidate_cycles` (three level-1, three level-2 and two level-4 candidates a set averaged, less STALLS); `search_cycles`; both within 1% of 1.1 | 288; 98,304 | 235.2; 60,916 | 235.2; 60,916 | 235.2; 60,916 |
 | bench, equivalence | pass | pass | 16 of 16 | 16 of 16 (the 12 runs with 3 new cases chained); `rtl`, `equiv`, `gatesim` pass |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 | 99.94/99.42%; 26 of 30, 19 of 20 (20 of 20 in `clean10`'s draw) |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.94/99.42%; 28 of 30, 19 of 20 | 99.94/99.42%; 26 of 30, 20 of 20 | 99.94/99.42%; 26 of 30; 19 of 20 in the search configuration's draw, 20 of 20 in the idle one's |
 | SLVT share | at most 28% | 19.45% | 22.19% | 21.70% |
 | scan | 8 chains on `clk`, 1 on `pclk` | 9 chains, 12,868 flops | 9 chains, 12,887 flops | 9 chains, 12,890 flops (`scan_shift`) |
 | spare cells | about 1%, spread, tied, fixed | none | 918 cells in 102 groups, 1.07% | 918 cells in 102 groups, 0.98% of 94,125 cells (flow check) |
@@ -289,8 +290,7 @@ Release 2.0, open:
   verdict (killed for memory); the idle figure above is of the
   hold-repaired layout, and the whole-run figure of `clean10`'s layout
   before the hold stage.
-- The release run, the hand-off views and the integration figures of 2.0:
-  see the status above and `runs/power.rst`.
+- The release run of 2.0: see the status above.
 - Tree-step trials showed that slew queries placed between the tree's
   sizing and `repair_timing` changed what repair found (setup -62.8 ps and
   a stalled hold repair with them, -0.6 ps and +4.7 ps without); the
@@ -422,6 +422,8 @@ timing is flat timing.
 | `make eco_route_blocked_check` | the ECO route's reading of a router stop on an unreachable pin (DRT-1231, DRT-0073), on a small block built from the platform's LEFs and the router logs in `tests/cases/eco` (in `make ci`) |
 | `make eco_signoff ECO_CHANGE=... ECO_CONFIG=...` | a functional ECO (a Tcl netlist change) on the final layout, the project's own checks on the ECO layout and a full `signoff` run of its configuration |
 | `make handoff_eco` | after `make eco_signoff`: the hand-off views of the ECO layout in `build/handoff_eco`, by the targets of `make handoff` |
+| `make hold_signoff` | after `make signoff`: the hold stage on the routed database (`make hold_eco`: flavour swaps and delay cells by `eco/repair.tcl`, scratch route, fill, final report and GDS in the `eco` variant), the project's own checks on it and `signoff` runs of `signoff/epdcch_bd_hold.toml` and `signoff/epdcch_bd_hold_idle.toml`; release 2.0's layout |
+| `make handoff_hold` | after `make hold_signoff`: the hand-off views of that layout in `build/handoff_eco` |
 
 `build/` may be a link to a cache folder. The project needs these tools,
 all installed on the build machine: `signoff` (the project's sign-off
