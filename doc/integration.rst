@@ -43,7 +43,8 @@ The layout of release 2.0 is that of run ``clean10`` (a clean-checkout
 ``make signoff`` of ``04f6062``) after the hold stage (``make
 hold_eco``), which added four delay cells at inputs of tone bank 0. It is
 signed off in both power windows (``signoff/epdcch_bd_hold.toml`` and
-``signoff/epdcch_bd_hold_idle.toml``), and its views are written by
+``signoff/epdcch_bd_hold_idle.toml``) and passes the release run of the
+first, and its views are written by
 ``make handoff_hold`` into ``build/handoff_eco``, in the same form as
 those of release 1.0 below. They replace every view of release 1.1. Both
 checks of the hand-off passed on them: the standalone constraints give

@@ -757,3 +757,10 @@ it, ended SIGNOFF PASS (29 checks) with 21.377 mW in the idle window
 takes 35.384 x 0.061967 + 21.377 x 0.938033 = 22.25 uJ, or 5.65 uJ
 without the 16.6 mW of fixed macro power (``clean9``: 22.42 and 5.82 uJ;
 baseline 53.76 and 37.16 uJ).
+
+On the same layout, ``signoff run signoff/epdcch_bd_hold.toml --release
+-j 6 --out build/signoff/hold_release`` ended SIGNOFF PASS (30 checks,
+``record`` 18 of 18 against the rows that the first run wrote), and
+``make handoff_hold`` wrote the views beside it, with both of its checks
+passing (standalone constraints within 0.5 ps in every mode and corner,
+hold at FF 0.096 ps both ways; the LEF agrees with the GDS).

@@ -382,5 +382,14 @@ Runs
      - 0
      - 0 router markers, ``drc`` pass
      - 13,520 um2 cells, 94,256 standard cells, 48.65%
+   * - hold stage on ``clean10``'s routed database (``power.rst``, Hold repair of ``clean10``)
+     - ``cf24d4a``, started by hand on ``clean10``'s build
+     - sign-off of both configurations, release run, hand-off
+     - +22.0 (sign-off, func SS)
+     - 0
+     - +0.096 (FF)
+     - 0
+     - 0 router markers, ``drc`` pass
+     - 13,520 um2 cells, 94,260 standard cells, 48.65%
 
 Bench and mutant runs are recorded in ``mutant_baseline.rst``.

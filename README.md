@@ -13,10 +13,12 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed layout](runs/routed.png)
 
-**Release 2.0 is signed off in both configurations on the layout of run
-`clean10` plus a scripted hold stage, and `make handoff_hold` wrote its
-views (both hand-off checks pass); the release run had not ended when
-this README was written.** Release 2.0 takes
+**Release 2.0 is signed off** in both configurations on the layout of run
+`clean10` plus a scripted hold stage: `signoff run
+signoff/epdcch_bd_hold.toml --release` ended **SIGNOFF PASS** (30 checks,
+record 18 of 18), and `make handoff_hold` wrote its views (both hand-off
+checks pass). It is not yet the output of one clean-checkout make (see
+open items). Release 2.0 takes
 release 1.1's antenna selection mask into the RTL, cuts the power of the
 search and of idle with clock gating, adds spare cells, and mends two
 faults of the tone port's hold register (`04f6062`,
@@ -30,9 +32,9 @@ every sign-off check of `signoff/epdcch_bd.toml` but one: hold at FF,
 -3.751 ps on four inputs of tone bank 0 that the routing step's own
 repair left short after its incremental route (SIGNOFF FAIL). Its idle
 sign-off was killed by the out-of-memory killer when other runs were
-started beside it. The scripted stage `make hold_eco` (`cf24d4a`, with
-the scan chain report copied from `d91de13`) then repaired hold on that
-routed database: four delay cells and one slower flavour, 9 nets routed
+started beside it. The scripted stage `make hold_eco`, run from `cf24d4a`
+(its scan chain report copied by hand, which `d91de13` now does), then
+repaired hold on that routed database: four delay cells and one slower flavour, 9 nets routed
 again in a scratch design, no start cell moved. On that layout,
 `signoff run signoff/epdcch_bd_hold.toml` and
 `signoff/epdcch_bd_hold_idle.toml` both ended **SIGNOFF PASS** (29 checks
@@ -290,7 +292,6 @@ Release 2.0, open:
   verdict (killed for memory); the idle figure above is of the
   hold-repaired layout, and the whole-run figure of `clean10`'s layout
   before the hold stage.
-- The release run of 2.0: see the status above.
 - Tree-step trials showed that slew queries placed between the tree's
   sizing and `repair_timing` changed what repair found (setup -62.8 ps and
   a stalled hold repair with them, -0.6 ps and +4.7 ps without); the
