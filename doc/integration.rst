@@ -555,9 +555,10 @@ any time, with the clocks running.
 
 The resets are independent. Either may be asserted alone, and both may
 be asserted together in any order. An APB access to a
-``clk``-domain register is refused with ``apb_pslverr`` until five
-``pclk`` cycles after ``rst_n`` rises, so the chip's boot sequence
-releases ``rst_n`` and waits those cycles before configuring. What each
+``clk``-domain register can complete with ``apb_pslverr`` until five
+``pclk`` cycles after ``rst_n`` rises (interface chapter, Resets), so the
+chip's boot sequence releases ``rst_n`` and waits those cycles before
+configuring. What each
 reset clears is given in the interface chapter, under Resets.
 
 Test

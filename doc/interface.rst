@@ -142,8 +142,8 @@ Configuration
 Registers are 32 bits wide. Reserved bits read as zero and ignore writes,
 and a write to a read-only register is ignored without an error.
 An access to an address that no register occupies completes with
-``apb_pslverr``. Every access completes with ``apb_pslverr`` while the
-``clk`` domain is in reset.
+``apb_pslverr``. Around ``rst_n``, accesses to ``clk``-domain registers
+complete as given under Resets.
 
 Global registers:
 
