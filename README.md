@@ -376,9 +376,9 @@ Release 1.0, open and weak points:
   clock slew at every corner; sign-off judges it at TT only.
 - The routed ECO's incremental detailed route was tried once, on `clean2`,
   and was stopped unconverged (1,015 markers at 40% of its first pass).
-- CI (`.ci/run` on a fresh clone, empty HOME) passed on `1ebaafc` in
+- CI (`.ci/run` on a fresh clone, empty HOME) passed on `fbb98db` in
   1,258 s with nothing else running (the last commit changes the README
-  only), on `7079f04` in 1,424 s beside sign-off runs, on `3d912f2` in
+  only), on `1ebaafc` in 1,258 s with nothing else running, on `7079f04` in 1,424 s beside sign-off runs, on `3d912f2` in
   1,361 s beside run `clean10`'s final report and sign-off (on a new
   machine; its first run, on `04f6062`, failed on the gating bench's stale
   planted-fault copy of `tone_in`, remade at `3d912f2`), and earlier on `50eaddb` in
